@@ -159,15 +159,19 @@ placement.
      - high
      - The model's fix gives the loop to expired requesters only. The RTL holds
        back younger column commands to the bank of an expired slot instead.
-     - Open: the RTL's rule is not model-checked, and no directed bench case
-       exists yet.
+     - ``+test=hazards`` (one read on port 0 against page-hit writes of ports
+       1 to 3 to its row, AGE_LIMIT 40, issued within 103 cycles of its push):
+       pass. For the model of the RTL's rule see *Model check of the memory
+       protocol*.
    * - H. Among expired slots, round robin counts row commands as turns, and
        each refresh moves the pointer back, so the older slot keeps losing
        (Murphi pick model).
      - medium
      - In the model the slot that expired first owns the loop. The RTL uses the
        holding rule of row G.
-     - Open, as row G.
+     - ``+test=timing`` (ports 0 to 3 alternate two rows of bank 9, AGE_LIMIT
+       24, refresh every 700 cycles, every read within 625 cycles of the one
+       before on its port): pass. For the model see row G.
    * - I. A move request left raised through a flush is granted after the flush
        acknowledge (Murphi message model).
      - high
@@ -175,7 +179,9 @@ placement.
        answers a grant that crossed the withdrawal. The partition ignores a grant
        that arrives after it dropped ``mem_wr_avail``, and the top acknowledges
        only when no move is in flight.
-     - Murphi message model: pass. No directed bench case yet.
+     - ``+test=core_reset`` (core reset 0 to 15 cycles after the last beat of
+       a write burst, then a write and a read of the same address): pass.
+       Murphi message model: pass.
    * - J. The descriptor's stream compare and zero-count test sat between
        ``desc_data`` and the descriptor table's load enables, 80 ps over the
        partition's core-side budget at placement.

@@ -7,9 +7,10 @@ commands given.
 Testbench
 ---------
 
-``signoff run signoff/smc_top.toml --only lock,design,bench,mutants`` and the same
-for ``smc_port`` (which runs the top's bench and reads the partition as
-``dut.u_port0`` to ``dut.u_port7``) passed bench and mutants at both levels:
+``signoff run signoff/smc_top.toml --only lock,design,bench,mutants,coverage``
+and the same for ``smc_port`` (which runs the top's bench and reads the
+partition as ``dut.u_port0`` to ``dut.u_port7``) both ended SIGNOFF PARTIAL with
+every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +22,20 @@ for ``smc_port`` (which runs the top's bench and reads the partition as
      - 12 of 12
      - 12 of 12
    * - simulation time of all runs
-     - 22.0 s
-     - 21.7 s
+     - 23.4 s
+     - 24.0 s
    * - mutants caught, all modules
      - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
    * - mutants caught, control logic
      - 15 of 20 (75%)
      - 16 of 20 (80%)
+   * - lines covered
+     - 323 of 323 (100%)
+     - 1,216 of 1,216 (100%)
+   * - branches covered
+     - 121 of 122 (99.18%)
+     - 429 of 430 (99.77%)
    * - ``bench_dfi_read_busy_pct``
      - 96.34
      - 96.34
@@ -51,6 +58,115 @@ row change, which brought both levels over the bars. The survivors left are
 argued in the bench's comments to be invisible at the ports, for example a write
 FIFO macro clocked on the other edge with stable data, and pending counts that
 are always zero when a stream loads.
+
+Coverage
+--------
+
+Before the cases below were added, coverage stood at 99.59% of lines and 98.60%
+of branches at the top and at 99.07% and 98.36% at the partition. The branches
+not reached were register values that no run programmed (``T_RTW`` of 3 or
+less, ``T_CCD_S`` and ``T_CCD_L`` of 1, a write latency of 5 or 6) and a core
+reset that arrives after the memory side has released its hold but before it
+runs again. The ``registers`` run now ends with traffic at RL and WL of 5,
+``T_CCD_L`` and ``T_CCD_S`` of 1 and ``T_RTW`` of 3, and the ``core_reset`` run
+resets one port twice with 0 to 31 ``mc_clk`` cycles between the two resets.
+Every run still checks data, order and DRAM timing in these phases.
+
+The only branch left is the scan side of ``smc_clock_mux``, which the functional
+bench never selects because it holds ``scan_mode`` at 0. It is reachable from an
+input, so it is not excluded, and no ``[[coverage.exclude]]`` table is used.
+
+Reset from a random start
+-------------------------
+
+Started from all ones, or with ``+verilator+rand+reset+2`` and
+``+verilator+seed+1`` or ``+3``, every run failed before reset had acted::
+
+   ERROR at 2.599 ns: DFI outputs not idle 2 edges into mc_rst_n (cs 1 address 1b07 wrdata_en 1 rddata_en 0 init_start 0)
+   ERROR at 3.665 ns: AXI4-Lite slave shows ready or valid while cfg_rst_n is asserted
+
+The bench drives every reset low from time zero, so the power-on reset has no
+falling edge and the reset synchronizers clear only at the first clock edge. The
+outputs behind them are therefore idle one edge later than after a reset that
+falls while the clock runs, which is what the checks were written for. The DRAM,
+AXI4-Lite and core models now judge a power-on reset only once it has lasted the
+specification's minimum length of 8 cycles, and judge every later reset from its
+second edge as before. The other checks act only while their domain is out of
+reset, and the bench sets all of its own state at time zero.
+
+All twelve runs passed on the RTL with ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for N of 1, 3, 5, 7 and 11, and with
+``+verilator+rand+reset+1`` (all ones). The ``hazards``, ``timing``,
+``core_reset``, ``registers``, ``reset_sweep`` and ``mixed`` runs also passed with
+``+seed`` of 21 to 24 from random starts. The mutant figures above are unchanged
+by the new arming.
+
+Directed cases for review rows G to I
+-------------------------------------
+
+Each counterexample of the Murphi models in rows G to I of *Sumas-SMC design
+review* has a directed case in an existing run. The bounds are computed from the
+timings in force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 48 30
+
+   * - Row
+     - Run
+     - Case and check
+     - Result on the RTL
+   * - G
+     - ``hazards``
+     - Ports 1 to 3 stream page-hit writes to bank 6, row 0x0740, and port 0
+       reads one burst of that row, with ``AGE_LIMIT`` 40. The read must issue
+       within 30 cycles for the way to the head, plus the age limit, WL + BL + 1
+       + ``T_WTR_L``, the 7-cycle command latency and, when one falls in the
+       window, a refresh.
+     - 77 cycles, bound 103
+   * - H
+     - ``timing``
+     - Ports 0 and 1 read row 0x0760 and ports 2 and 3 row 0x0761 of bank 9, 64
+       bursts each, with ``AGE_LIMIT`` 24 and ``T_REFI`` 700. Each read of a port
+       must issue within 30 cycles plus the age limit, four row cycles
+       (``T_RAS`` + ``T_RPPB`` + 2), ``T_RCD``, the command latency and one
+       refresh of the one before.
+     - longest 523 cycles, bound 625
+   * - I
+     - ``core_reset``
+     - Port 4 is reset 0 to 15 ``mc_clk`` cycles after the last beat of a write
+       burst, which covers the move request before its grant, the grant and the
+       beats of the move. A write and a read of the same address follow, and the
+       DRAM must then hold the burst written after the reset.
+     - 16 of 16 pass
+
+Each check was shown to fail once on a copy of the repository outside it, with
+the rule of its row broken in the RTL:
+
+* Row G, ``claim_block`` no longer holds younger writes back behind an expired
+  read hit (``smc_scheduler``)::
+
+     ERROR at 14219.841 ns: expired read of 0x07406fc0 issued 869 cycles after its push under younger page-hit writes, bound 103
+
+* Row H, an expired slot that needs a precharge no longer holds back younger
+  column commands to its bank (``bank_claim`` in ``smc_scheduler``)::
+
+     ERROR at 16106.661 ns: port 0: read 0 issued 1008 cycles after the one before, bound 625
+     ERROR at 16106.661 ns: port 2: read 26 issued 1031 cycles after the one before, bound 625
+
+* Row I, ``smc_wr_fifo`` keeps ``mem_wr_avail`` through the flush and
+  ``smc_wr_stage`` grants again once it has acknowledged the flush, as in the
+  model's trace::
+
+     ERROR at 1161.341 ns: DRAM write to 0x04c03000 carries data that no core wrote to that address (word0 a4500005)
+     ERROR at 5082.089 ns: port 4: 0x04c03000 holds word0 a4500005 after a flush 3 cycles into a move, expected the burst written after it (word0 a4500007)
+
+The copy for row I skipped the eight earlier core resets of the run, because
+they fail first on that copy. Each of the two rules of row I broken alone left
+all twelve runs passing, because the partition resets its pointers during a flush
+and so withdraws the request anyway, and the top grants nothing while it sees the
+flush. On the copies for rows G and H, the new cases are the only ones of the
+twelve runs that fail.
 
 Latency
 -------
@@ -80,11 +196,101 @@ threads). The scheduler and the partition were written at the same time as the
 models, and the rules where they differ are listed in *Model check of the memory
 protocol*, section "Where the RTL differs".
 
+Scan shift simulation
+---------------------
+
+``make scan-sim-port`` and ``make scan-sim-top`` shift a pattern through every
+chain of one level in Icarus, on that level's final netlist. The top's run reads
+``build/smc_top/9_final.v`` together with ``build/smc_port/9_final.v`` for its
+eight partitions. The chain lengths come from the flow's ``5_scan_chains.txt`` of
+each level, and chain 4 + 4n + k of the top takes the length of chain k of the
+partition. You can point a run at another netlist or chain file with
+``SCAN_PORT_NETLIST``, ``SCAN_PORT_CHAINS``, ``SCAN_TOP_NETLIST`` and
+``SCAN_TOP_CHAINS``. The logs are written to ``build/scan/port`` and
+``build/scan/top``.
+
+The standard cells are simulated with the kit's behavioural models, read in
+place. The kit has them for RVT only, so the run works on a copy of the netlist
+in which every LVT and SLVT cell is renamed to its RVT twin, which has the same
+function. The register files take the models in ``macros/``. Every flop output
+is delayed by 50 ps (``tests/scan/smc_scan_cells.v``). The netlist carries no
+delays, so without it a flop behind more clock buffers could capture the new
+value of its neighbour on the same edge, depending on the order in which the
+simulator evaluates the clock tree. A run of the partition after clock tree
+synthesis without the delay also passed in Icarus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - During the run
+   * - ``scan_mode``, ``scan_en``
+     - 1
+   * - ``scan_clk``
+     - 200 MHz
+   * - ``mc_clk``, ``cfg_clk``, core clocks
+     - toggling with half periods of 19 to 38 ns, out of step with ``scan_clk``
+   * - every reset
+     - asserted for the first half of the run, then released
+   * - functional data inputs
+     - left open
+
+Each chain receives 16 zeros, a marker bit of 1, 15 zeros, 16 ones, 16
+alternating bits and 80 bits of a PRBS-15 seeded per chain, then zeros until the
+pattern has left the longest chain. A chain passes when all of the following
+hold:
+
+- The file lists as many cells under the chain as its header gives.
+- The first change between two known values at its ``scan_out`` after the
+  marker enters comes exactly the file's length later. This is the measured
+  length, and -1 means that no change arrived.
+- Every bit at ``scan_out`` from the file's length on equals the bit sent that
+  many cycles earlier, inverted when the length is odd, because the SDFH cells
+  have only a QN output. An unknown value counts as a mismatch.
+
+The run prints one line per chain and ends with ``SCAN PASS`` or ``SCAN FAIL``,
+and the simulator exits with code 1 on a failure. A run that is still going after
+``SCAN_TIMEOUT_S`` (900 s) is stopped and fails. A shift cannot tell the order of
+the flops inside a chain, so a chain file that lists its flops in another order
+but at the right length still passes. Capture is not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Lengths
+     - Result
+     - Run time
+   * - ``smc_port`` stitched, before the clock tree (``5_scan.v``)
+     - 4
+     - 1,264, 1,265, 191, 192
+     - SCAN PASS
+     - 21 s
+   * - ``smc_port`` after clock tree synthesis (netlist written from
+       ``6_cts.odb``)
+     - 4
+     - 1,264, 1,265, 191, 192
+     - SCAN PASS
+     - 23 s
+   * - ``smc_top`` placed and stitched outside the flow, with the partition's
+       ``5_scan.v``
+     - 36
+     - 241 and 3 x 1,742 own, the partition's as above
+     - SCAN PASS
+     - 4 min 32 s
+   * - final netlists of both levels
+     - 
+     - 
+     - not run yet
+     - 
+
+The third row is a trial of the top's bench only. Before the flow stitched the
+top, its placed netlist was given scan flops and four chains by a throwaway
+script, and the bench was run on that copy.
+
 Not run
 -------
 
-Coverage, gate-level simulation, equivalence, crossings and the scan shift
-simulation were not run. A bench run started with
-``+verilator+rand+reset+2`` fails about 2.6 ns in, before reset has acted, so
-gate-level runs from random states are expected to fail until the bench judges
-outputs only after reset.
+Gate-level simulation of the testbench, equivalence, crossings and the
+scan shift simulation on the final netlists were not run.

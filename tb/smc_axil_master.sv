@@ -43,6 +43,7 @@ module smc_axil_master (
   bit data_done = 0;
   int data_delay = 0;
   int reset_edges = 0;
+  bit released = 0;
   int ready_pct = 70;
   int accesses = 0;
 
@@ -85,7 +86,9 @@ module smc_axil_master (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= 2 && (awready || wready || bvalid || arready || rvalid)) begin
+
+      // judge the power-on reset only after its minimum length
+      if (reset_edges >= (released ? 2 : 8) && (awready || wready || bvalid || arready || rvalid)) begin
         fail("AXI4-Lite slave shows ready or valid while cfg_rst_n is asserted");
       end
       awvalid <= 0;
@@ -101,6 +104,7 @@ module smc_axil_master (
       end
     end else begin
       reset_edges = 0;
+      released = 1;
 
       // responses with no request outstanding
       if (bvalid && !(busy && request_write && address_done && data_done)) begin

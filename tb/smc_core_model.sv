@@ -113,6 +113,7 @@ module smc_core_model #(
   bit aborted = 0;
   int reset_edges = 0;
   int mc_reset_edges = 0;
+  bit released = 0;
   int edges_since_void = 0;
   int edges_running_unseen = 0;
 
@@ -168,7 +169,9 @@ module smc_core_model #(
     end else begin
       mc_reset_edges = 0;
     end
-    if (reset_edges >= 2 || mc_reset_edges >= 6) begin
+
+    // judge the power-on reset only after its minimum length
+    if (released ? (reset_edges >= 2 || mc_reset_edges >= 6) : (reset_edges >= 8 || mc_reset_edges >= 8)) begin
       if (desc_ready || wr_tready || rd_tvalid) begin
         fail($sformatf("port %0d: desc_ready %0d wr_tready %0d rd_tvalid %0d while the port is in reset",
                        PORT, desc_ready, wr_tready, rd_tvalid));
@@ -185,6 +188,9 @@ module smc_core_model #(
     end
 
     // end of a reset
+    if (rst_n && mc_rst_n) begin
+      released = 1;
+    end
     if (rst_n && mc_rst_n && ctl.voided) begin
       if (seen_low && (desc_ready || wr_tready)) begin
         ctl.voided = 0;

@@ -73,6 +73,7 @@ module smc_dram_model (
   longint init_prea_cycle = 0;
   int init_delay = 0;
   int reset_edges = 0;
+  bit released = 0;
   realtime reset_fall_time = 0.0;
   int starts = 0;
 
@@ -116,6 +117,11 @@ module smc_dram_model (
   int reads = 0;
   int writes = 0;
   int precharges = 0;
+
+  // RD16 log for the starvation cases
+  bit log_reads = 0;
+  longint read_log_cycle[$];
+  burst_addr_t read_log_address[$];
 
   initial begin
     dfi_rddata = '0;
@@ -303,6 +309,10 @@ module smc_dram_model (
         reserve(cycle + read_latency, address, 0, 0, data);
         reserve(cycle + read_latency + 1, address, 1, 0, data);
         scoreboard.dram_read(address, data);
+        if (log_reads) begin
+          read_log_cycle.push_back(cycle);
+          read_log_address.push_back(address);
+        end
         last_read[bank] = cycle;
         last_read_any = cycle;
         reads++;
@@ -444,13 +454,17 @@ module smc_dram_model (
       if (reset_edges == 1) begin
         drop_windows();
       end
-      if (reset_edges >= 2 && (dfi_cs || dfi_address != 0 || dfi_wrdata_en || dfi_rddata_en || dfi_init_start)) begin
+
+      // The power-on reset has no falling edge to act on, so its outputs are
+      // judged only once it has lasted the minimum length of 8 cycles.
+      if (reset_edges >= (released ? 2 : 8) && (dfi_cs || dfi_address != 0 || dfi_wrdata_en || dfi_rddata_en || dfi_init_start)) begin
         fail($sformatf("DFI outputs not idle %0d edges into mc_rst_n (cs %0d address %04h wrdata_en %0d rddata_en %0d init_start %0d)", reset_edges, dfi_cs, dfi_address, dfi_wrdata_en, dfi_rddata_en, dfi_init_start));
       end
       init_state = INIT_WAIT_START;
       dfi_init_complete <= 0;
     end else begin
       reset_edges = 0;
+      released = 1;
 
       // initialization handshake
       case (init_state)

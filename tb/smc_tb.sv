@@ -783,7 +783,7 @@ module smc_tb;
     logic [31:0] t3 = {4'b0, 12'd700, 7'b0, 9'd270};
     logic [31:0] t4 = {12'b0, 4'd1, 3'b0, 5'd13, 3'b0, 5'd23};
     set_core_clocks(0);
-    watchdog_ns = 24000.0;
+    watchdog_ns = 36000.0;
     power_on(0);
     reg_write(TIMING0, t0);
     reg_write(TIMING1, t1);
@@ -821,6 +821,7 @@ module smc_tb;
       mc_wait(60);
     end
     wait_quiet("bank group traffic", 8000.0);
+    test_expired_rows();
   endtask
 
   // writes behind stalled reads, row changes under back-to-back picks
@@ -871,6 +872,7 @@ module smc_tb;
 
     test_stream_rules();
     test_page_hit_first();
+    test_expired_read();
   endtask
 
   // wait until a core has handed over every queued descriptor
@@ -1007,6 +1009,109 @@ module smc_tb;
     end
   endtask
 
+  // RD16 cycles of the addresses of one port, from the DRAM model's log
+  function automatic void port_read_cycles(burst_addr_t first, int bursts, ref longint cycles[$]);
+    cycles.delete();
+    foreach (u_dram.read_log_address[i]) begin
+      if (u_dram.read_log_address[i] >= first && u_dram.read_log_address[i] < first + burst_addr_t'(bursts)) begin
+        cycles.push_back(u_dram.read_log_cycle[i]);
+      end
+    end
+  endfunction
+
+  // An expired read waits for younger page-hit writes to its bank only until
+  // the write-to-read time after its expiry. The bound allows the descriptor's
+  // way to the head, the age limit, WL + BL + 1 + T_WTR_L from the last write,
+  // the 7-cycle command latency and one refresh.
+  task automatic test_expired_read();
+    logic [31:0] row_base = 32'h0740_6000;
+    logic [31:0] read_address = row_base + 32'(63 * 64);
+    int age_limit = 40;
+    int refreshes;
+    longint pushed;
+    longint issued[$];
+    int bound;
+    reg_write(AGE_LIMIT, 32'(age_limit));
+
+    // stream page-hit writes from ports 1 to 3 to bank 6, row 0x0740
+    $display("[%0.1f ns] expired read on port 0 against page-hit writes of ports 1 to 3", $realtime);
+    refreshes = u_dram.refreshes;
+    for (int p = 1; p <= 3; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        core(p).push(row_base + 32'((p - 1) * 16 * 64), 32'd64, 16, 1, 4);
+      end
+    end
+    mc_wait(150);
+
+    // push one read of the same row while the writes go on
+    u_dram.read_log_cycle.delete();
+    u_dram.read_log_address.delete();
+    u_dram.log_reads = 1;
+    pushed = u_dram.cycle;
+    core(0).push(read_address, 32'd64, 1, 0, 0);
+    wait_quiet("expired read against page-hit writes", 6000.0);
+    u_dram.log_reads = 0;
+
+    // judge the read against the bound
+    port_read_cycles(read_address[31:6], 1, issued);
+    bound = 30 + age_limit + u_dram.write_latency + 3 + u_dram.t_wtr_l + 7;
+    if (u_dram.refreshes != refreshes) begin
+      bound += u_dram.t_rpab + u_dram.t_rfcab;
+    end
+    if (issued.size() != 1) begin
+      fail($sformatf("expired read: %0d RD16 of 0x%08h, expected 1", issued.size(), read_address));
+      return;
+    end
+    $display("[%0.1f ns] expired read issued %0d cycles after its push, bound %0d", $realtime, issued[0] - pushed, bound);
+    if (issued[0] - pushed > bound) begin
+      fail($sformatf("expired read of 0x%08h issued %0d cycles after its push under younger page-hit writes, bound %0d",
+                     read_address, issued[0] - pushed, bound));
+    end
+  endtask
+
+  // Two pairs of ports read two rows of one bank, with a low age limit and
+  // refresh every 700 cycles. Every port must see each of its reads within a
+  // bound of the one before: the descriptor's way to the head, its age limit,
+  // one row cycle for each of the four ports, the command latency and one
+  // refresh.
+  task automatic test_expired_rows();
+    logic [31:0] bases[4] = '{32'h0760_9000, 32'h0760_9800, 32'h0761_8000, 32'h0761_8800};
+    int age_limit = 24;
+    longint pushed;
+    longint worst = 0;
+    int bound;
+    reg_write(AGE_LIMIT, 32'(age_limit));
+    $display("[%0.1f ns] ports 0 to 3 alternate rows 0x0760 and 0x0761 of bank 9", $realtime);
+    u_dram.read_log_cycle.delete();
+    u_dram.read_log_address.delete();
+    u_dram.log_reads = 1;
+    pushed = u_dram.cycle;
+    for (int p = 0; p < 4; p++) begin
+      core(p).push(bases[p], 32'd64, 32, 0, 0);
+      core(p).push(bases[p], 32'd64, 32, 0, 1);
+    end
+    wait_quiet("alternating rows", 20000.0);
+    u_dram.log_reads = 0;
+    bound = 30 + age_limit + 4 * (u_dram.t_ras + u_dram.t_rppb + 2) + u_dram.t_rcd + 7 + u_dram.t_rpab + u_dram.t_rfcab;
+    for (int p = 0; p < 4; p++) begin
+      longint issued[$];
+      longint previous = pushed;
+      port_read_cycles(bases[p][31:6], 32, issued);
+      if (issued.size() != 64) begin
+        fail($sformatf("port %0d: %0d RD16 in its alternating-row reads, expected 64", p, issued.size()));
+      end
+      foreach (issued[i]) begin
+        if (issued[i] - previous > worst) worst = issued[i] - previous;
+        if (issued[i] - previous > bound) begin
+          fail($sformatf("port %0d: read %0d issued %0d cycles after the one before, bound %0d", p, i, issued[i] - previous, bound));
+          break;
+        end
+        previous = issued[i];
+      end
+    end
+    $display("[%0.1f ns] longest wait between reads of one port %0d cycles, bound %0d", $realtime, worst, bound);
+  endtask
+
   // core reset alone in mid-traffic, with staged writes and returning reads
   task automatic test_core_reset();
     set_core_clocks(0);
@@ -1051,6 +1156,67 @@ module smc_tb;
       end
       wait_traffic();
       wait_quiet($sformatf("after core reset of port %0d", victim), 8000.0);
+    end
+
+    test_move_flush();
+  endtask
+
+  // A core reset lands 0 to 15 mc_clk cycles after the last beat of a write
+  // burst, so it meets the move request before its grant, the grant itself
+  // and the beats of the move. The write and read of the same address that
+  // follow must see only the new burst.
+  task automatic test_move_flush();
+    int victim = 4;
+    core_control c = core(victim);
+    for (int delay = 0; delay < 16; delay++) begin
+      logic [31:0] address = 32'h04c0_0000 + 32'(delay << 12);
+      burst_addr_t burst = address[31:6];
+      int sent;
+      write_record last;
+
+      // send the burst ahead of the reset
+      c.push(address, 32'd64, 1, 1, 4);
+      sent = c.bursts_sent;
+      for (int guard = 0; guard < 400 && c.bursts_sent == sent; guard++) begin
+        @(posedge core_clk[victim]);
+      end
+      if (c.bursts_sent == sent) begin
+        fail($sformatf("port %0d: write burst to 0x%08h not taken", victim, address));
+        return;
+      end
+      mc_wait(delay);
+      $display("[%0.1f ns] core reset of port %0d %0d cycles after the last write beat", $realtime, victim, delay);
+      pulse_core_reset(victim, core_reset_minimum(victim));
+
+      // write and read the same burst after the flush
+      c.push(address, 32'd64, 1, 1, 5);
+      c.push(address, 32'd64, 1, 0, 2);
+      wait_quiet($sformatf("write and read after a flush %0d cycles into a move", delay), 4000.0);
+
+      // check that the burst written after the reset is the final content
+      if (!scoreboard.memory.exists(burst) || scoreboard.memory[burst].accepted.size() == 0 || !u_dram.memory.exists(burst)) begin
+        fail($sformatf("port %0d: write to 0x%08h after the flush never reached DRAM", victim, address));
+        continue;
+      end
+      last = scoreboard.memory[burst].accepted[$];
+      if (last.voided || u_dram.memory[burst] !== last.data) begin
+        fail($sformatf("port %0d: 0x%08h holds word0 %08h after a flush %0d cycles into a move, expected the burst written after it (word0 %08h)",
+                       victim, address, u_dram.memory[burst][31:0], delay, last.data[31:0]));
+      end
+    end
+
+    // reset the port twice, 0 to 31 mc_clk cycles apart
+    for (int gap = 0; gap < 32; gap++) begin
+      logic [31:0] address = 32'h04d0_0000 + 32'(gap << 12);
+      $display("[%0.1f ns] two core resets of port %0d, %0d cycles apart", $realtime, victim, gap);
+      c.push(address, 32'd64, 2, 1, 4);
+      mc_wait(20);
+      pulse_core_reset(victim, core_reset_minimum(victim));
+      mc_wait(gap);
+      pulse_core_reset(victim, core_reset_minimum(victim));
+      c.push(address, 32'd64, 2, 1, 5);
+      c.push(address, 32'd64, 2, 0, 2);
+      wait_quiet($sformatf("write and read after two core resets %0d cycles apart", gap), 4000.0);
     end
   endtask
 
@@ -1333,6 +1499,25 @@ module smc_tb;
     reg_expect(STATUS, 32'h0000_0101);
     reg_write(STATUS, 32'hffff_ffff);
     reg_expect(STATUS, 32'h0000_0100);
+
+    // run traffic with short latencies and the smallest column spacings
+    begin
+      logic [31:0] t2 = {3'b0, 5'd3, 4'd1, 4'd1, TIMING2_RESET[15:0]};
+      logic [31:0] t4 = {12'b0, 4'd8, 3'b0, 5'd5, 3'b0, 5'd5};
+      $display("[%0.1f ns] RL and WL 5, T_CCD_L and T_CCD_S 1, T_RTW 3", $realtime);
+      reg_write(CTRL, 32'h0);
+      reg_write(TIMING2, t2);
+      reg_write(TIMING4, t4);
+      model_timing(TIMING0_RESET, TIMING1_RESET, t2, TIMING3_RESET, t4);
+      mc_wait(20);
+      enable_ports();
+      for (int p = 0; p < 8; p++) begin
+        automatic int port = p;
+        spawn_traffic(port, 4, 8, 20, 30);
+      end
+      wait_traffic();
+      wait_quiet("short timings", 6000.0);
+    end
   endtask
 
   // run control
