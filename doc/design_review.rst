@@ -190,3 +190,24 @@ placement.
        ``desc_ready`` is high only for a descriptor that waited a cycle
        unchanged.
      - Placement ``port-s12-load``: +1.1 ps. The bench passes on the change.
+   * - K. Under the RTL's holding rule an expired read and an expired write on
+       one bank take turns by round robin, and the write wins each time the read
+       would become ready after its write-to-read time, so the read waits
+       forever. The loop exists when AGE_LIMIT + 4 < WL + BL + 1 + T_WTR_L,
+       which is any AGE_LIMIT below 22 with the reset timings (Murphi pick
+       model of the RTL's rule, counterexample 4).
+     - high
+     - Not fixed. Let an expired slot also hold back opposite-direction column
+       commands of slots that expired after it, or give the loop to the oldest
+       expired slot, which the earlier form of the model checked. Until then
+       AGE_LIMIT must stay at 22 or more with the reset timings (reset value
+       256).
+     - ``make model``: the pick model fails with this trace. No bench run sets
+       AGE_LIMIT below 22.
+   * - L. The partition's scan pins stood on the west edge behind the write
+       FIFO macros, so their nets had to cross the macros' obstruction, and
+       global routing overflowed there (155 edges).
+     - medium
+     - The scan pins are placed on the west edge north of the write FIFO
+       macros.
+     - Global route of the partition.

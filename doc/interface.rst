@@ -286,7 +286,9 @@ timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in ``mc_clk`` cycles.
    * - 0x008
      - AGE_LIMIT
      - [11:0]
-     - cycles after which a waiting head wins first
+     - cycles after which a waiting head wins first; must be at least
+       WL + BL + T_WTR_L - 3 (22 with the reset timings), below which an
+       expired read can be starved by expired writes
      - 256
      - RW
    * - 0x00C

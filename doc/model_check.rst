@@ -1,11 +1,11 @@
 Model check of the memory protocol
 ==================================
 
-Two Murphi models check the ordering and replay rules of the memory protocol. ``smc_messages.m`` holds the messages between a partition's memory side and the top, with both resets. ``smc_pick.m`` holds the scheduler's pick loop cycle by cycle, with its tables and a DRAM-side monitor. Both are in ``model/murphi`` and are checked with rumur (Debian package ``rumur``, version 2025.02.02).
+Two Murphi models check the ordering and replay rules of the memory protocol. ``smc_messages.m`` holds the messages between a partition's memory side and the top, with both resets. ``smc_pick.m`` follows ``smc_scheduler`` and ``smc_cmd_gen`` register for register, cycle by cycle, with a DRAM-side monitor. Both are in ``model/murphi`` and are checked with rumur (Debian package ``rumur``, version 2025.02.02).
 
 You run them with::
 
-   make -C model/murphi
+   make model
 
 The target generates each verifier into ``build/model/``, compiles it with ``cc -O2 -mcx16`` and runs it with four threads. It fails when a model reports an error, when a cover is not reached, or when a run takes longer than 300 s. The log of a passing run is ``build/model/NAME.log``. A failing run leaves ``NAME.log.run`` with rumur's error trace. The check is not part of CI.
 
@@ -14,14 +14,14 @@ Results
 
 Measured on the project machine with four threads:
 
-============== ============ ============= ========== ===========================
+============== ============ ============= ========== ===================================
 Model          States       Rules fired   Run time   Result
-============== ============ ============= ========== ===========================
-smc_messages   26,724,912   143,147,470   109 s      no error, 7 covers reached
-smc_pick       8,815,886    13,069,183    117 s      no error, 6 covers reached
-============== ============ ============= ========== ===========================
+============== ============ ============= ========== ===================================
+smc_messages   26,724,912   143,147,470   106 s      no error, 7 covers reached
+smc_pick       11,992,782   17,129,752    80 s       error: a head waited 40 cycles
+============== ============ ============= ========== ===================================
 
-Run times vary by about 10% with the load on the machine.
+Run times vary by about 10% with the load on the machine. The pick model stops at its first error, so its figures are those of the search up to that error, and they vary from run to run because four threads search in parallel. Another run stopped after 13,928,704 states (97 s) with the trace of counterexample 4. Because the pick model stops early, its covers were checked in copies in which each cover was turned into an invariant. All eight were reached, the last after 323,453 states.
 
 Messages model
 --------------
@@ -92,53 +92,70 @@ Pick model
 Contents
 ~~~~~~~~
 
-Each rule firing is one mc_clk cycle. Its inputs are a new head for each empty slot (read or write, bank, row) and the refresh interval. The model holds the scheduler's tables as registers: two head slots with registered hit, ready and age state, the same-bank and same-row matrix written when a slot loads, the open row of each bank, the tCCD lockouts and the return-buffer credit inside the loop, the command stage, the timers of the command generator, and the refresh requester. A separate DRAM-side monitor sees every command in pick order. Every command has the same delay from pick to DFI, so intervals at the pick equal intervals on DFI. The monitor keeps the DRAM's own bank state and checks:
+A cycle of the model is three rule firings. The first is the pick, which reads registered state only, exactly as ``smc_scheduler`` does, and updates every register of the scheduler, the command stage and the command generator. The second and third take the inputs of the two head slots for that cycle. Invariants and covers are checked between cycles.
 
-* tRCD, tRP, tRAS, tCCD_S, tCCD_L, tRRD, tRTP, write recovery, write to read, read to write, tRPab and tRFC
-* no column command to a closed bank or a wrong row, and no activate to an open bank
-* no overlap on the data bus, with read data 3 cycles and write data 1 cycle after the command, each 2 cycles long
-* every head picked within 56 cycles of loading, and every refresh within 16 cycles of falling due
+.. list-table::
+   :header-rows: 1
 
-Invariants also check that the hit state of every slot matches the open rows, that the open-row table matches the DRAM, that the matrix matches the slots and that credit is conserved.
+   * - Unit
+     - State in the model
+   * - head slots (2)
+     - ``full``, ``loading``, direction, bank, row, ``age``, ``expired``, ``hit``, ``conflict``, the ready bit that the next pick reads, ``write_ready``
+   * - matrix
+     - the registered same-bank and same-row pair, and the fresh comparison for a loading slot
+   * - pick loop
+     - ``bank_open`` and ``open_row``, ``ccd_short`` and ``ccd_long`` with their zero flags, ``credit`` and ``credit_left``, weight credits, round robin, ``refresh_ready``, ``refresh_started``, ``bus_hold``, ``ports_on``
+   * - command stage
+     - registered pick (command, bank, row)
+   * - command generator
+     - column, activate and precharge waits of each bank, the tRRD, tRPab, tRFCab and tRTW waits, the tWTR wait of each bank group, the owed refresh count with ``refresh_owed`` and ``refresh_expired``
 
-Timings are scaled down so that some lie inside the pick pipeline and some outside it:
+The inputs of a cycle are a head for each slot that was empty at the start of the cycle (a read, or a write with or without its move under way, to one of three addresses), the start of the move of a waiting write head, and the end of a refresh interval. A head captured in cycle ``c`` is loading in ``c + 1`` and eligible from ``c + 2``, and a slot freed by a pick takes no head in the same cycle, as in the RTL.
 
-==================== ====== ========================= ======
-Timing               Cycles Timing                    Cycles
-==================== ====== ========================= ======
-tRCD                 4      tCCD_S                    2
-tRP, tRPab           4      tCCD_L                    3
-tRAS                 5      write to read (tWTR)      4
-tRRD                 4      read to write             4
-tRTP                 4      write recovery (WR-PRE)   5
-tRFC                 5      tREFI                     16
-age limit            3      refresh postponement      4
-return-buffer credit 2      credit returns after      4
-==================== ====== ========================= ======
+Every command reaches DFI two cycles after its pick, and ACT-2 follows ACT-1 in the next cycle, so the monitor sees the commands in pick order and counts T_RCD and T_RAS from ACT-2. It keeps the DRAM's own bank state and checks:
 
-The two banks are in separate bank groups.
+* every rule of the timing table in *Sumas-SMC interface*, section Registers, except T_FAW
+* no command in the cycle of ACT-2
+* no column command to a closed bank or a wrong row, no activate to an open bank and no REF with a bank open
+* no overlap on the data bus, with read data RL and write data WL cycles after the command, each two cycles long
+* a precharge only when its requester has expired or no eligible page hit to its bank remains, and a precharge of all banks only when the refresh is urgent or no eligible page hit remains
+* once REF_POSTPONE refreshes are owed, a REF before the next interval ends
+* the watched head picked within 40 cycles of its capture
 
-Rules the model assumes
-~~~~~~~~~~~~~~~~~~~~~~~
+Invariants also check that the hit bits of every live slot match the open rows, that the open rows match the DRAM, that the registered pair matches the slots and that credit is conserved.
 
-#. The pick uses registered bits only. It takes an expired requester first, then a page hit, then a row command, with round robin among equals.
-#. In the pick cycle, a column command sets the tCCD_S lockout and the tCCD_L lockout of its bank group, and a read takes one return-buffer credit. The picked command clears, for the next pick, the ready bits it affects. A row command clears every slot on its bank. An activate clears every activate. A read or write clears precharge on its bank and column commands of the other direction. A refresh clears every activate. A precharge-all clears everything.
-#. The timers load in the cycle after the pick, so the ready bits registered in that cycle are masked in the same way by the command in the command stage. From the third pick after a command, ready bits come from the reloaded timers. Each timer is therefore loaded with its value minus 3, and every timing of 3 cycles or less is kept by the masks alone.
-#. A slot that loads in a pick cycle takes its hit state from the registered open row and then the effect of that pick from the matrix entries it writes against the picked slot. Its ready bit gets the same masks. A loading slot compares its bank and row with the incoming head of another slot that loads in the same cycle.
-#. A precharge is eligible only when no slot with a page hit to that bank remains (ready or not), or its requester has expired.
-#. Refresh is a requester with the postponement limit as its age. A precharge-all is eligible only when no page hit remains in any bank, or the refresh has expired. Once it has expired, column commands and activates are blocked. After the precharge-all, activates are blocked until REF has issued, and REF waits for tRPab.
-#. Once any slot's age has expired, only the slot that expired first and the refresh requester may be picked. Ties of age go to the lower slot.
+The timing registers hold scaled-down values, and the model computes the reload values with the command generator's own formulas:
+
+============= ====== ====== ================= ====== ======
+Register      Value  Load   Register          Value  Load
+============= ====== ====== ================= ====== ======
+T_RCD         4      2      T_WTR_L, T_WTR_S  1, 0   5, 4
+T_RPPB        4      1      T_CCD_L, T_CCD_S  3, 2   2, 1
+T_RPAB        4      1      T_RTW             5      2
+T_RAS         5      3      T_RFCAB           5      2
+T_RRD         4      1      RL, WL            4, 4
+T_RTP         4      1      REF_POSTPONE      2
+T_WR          0      4      AGE_LIMIT         3
+============= ====== ====== ================= ====== ======
+
+The two banks are in separate bank groups. WEIGHTS keeps its reset value of 1 for each port. One return-buffer credit is modelled, and it comes back 4 cycles after its read. A write head's move starts at the latest 2 cycles after the head loads.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* With three head slots, 18 million states were not finished in 10 minutes, so the model has two. Eight slots differ from two only in the size of the round robin and of the matrix.
-* Two banks in separate groups do not exercise tCCD_L between two banks of one group, nor tFAW.
-* Port weights are not modelled, so ties go by plain round robin.
-* Write heads are always eligible, because the staging move is covered by the messages model.
-* tWTR has no long and short forms, tRPab equals tRP, and credit returns a fixed 4 cycles after its read.
+The first version of this model, with eight addresses per slot, two credits and the free-running interval counter of ``smc_cmd_gen`` (T_REFI 16), passed 44 million states in 300 s without finishing. It was cut down as follows:
 
-With these timings the longest wait of a head is 54 cycles and the longest refresh wait 13 cycles, measured with covers at higher caps. The long waits seen in traces combine a refresh that expires while a row is being opened, tRFC, and a row conflict with the other slot.
+* The three addresses are bank 0 row 0, bank 0 row 1 and bank 1 row 0, so rows conflict in bank 0 only.
+* The interval counter is replaced by the environment. The run starts with every bank closed and one refresh owed, after start-up, and one further interval may end in any cycle. T_REFI (24 in the model) is used only as the deadline for the REF once REF_POSTPONE refreshes are owed. With the free-running counter at T_REFI 24, the run passed 52 million states in 300 s, and with two intervals that end at any time it passed 46 million. Steady periodic refresh and the start-up sequence are not modelled.
+* Ages count up to AGE_LIMIT only, which leaves ``expired`` exact. The wait bound is measured for one head, which the environment picks when it loads.
+
+The model also leaves out:
+
+* more than two ports, tFAW, and tCCD_L between two banks of one group
+* weights other than 1, ``CTRL.ENABLE`` low and port flushes (the flush is covered by the messages model)
+* more than one return-buffer credit, and credit that returns at varying times
+
+Only the ready bit that the next pick reads is kept, and the monitor's counters of a closed bank are held at their limits. Neither changes what the model can reach.
 
 Counterexamples
 ---------------
@@ -148,17 +165,52 @@ Each counterexample becomes a testbench case.
 Found while the models ran
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. *Expired read starved by younger writes (pick model).* Slot 1 holds a read hit to bank 0 and has expired. Slot 0 loads a page-hit write to bank 0 every third cycle. Each write is picked while the read is not ready, and its write-to-read clear and tWTR keep the read not ready. The read passed 40 cycles of wait and the pattern repeats. The age rule only ranks requesters that are ready. Fix: once any requester has expired, only expired requesters may be picked.
+Counterexamples 1 to 3 were found by the earlier, hand-written form of the pick model and by the messages model. Counterexample 4 was found by the pick model after it was brought to the rules of ``smc_scheduler``, and it is open.
+
+#. *Expired read starved by younger writes (pick model).* Slot 1 holds a read hit to bank 0 and has expired. Slot 0 loads a page-hit write to bank 0 every third cycle. Each write is picked while the read is not ready, and its write-to-read clear and tWTR keep the read not ready. The read passed 40 cycles of wait and the pattern repeats. The age rule only ranks requesters that are ready. Fix in that model: once any requester has expired, only expired requesters may be picked.
 
    Testbench case: one port reads a row while another port streams page-hit writes to it, and the read must finish within the age limit plus the drain time.
 
-#. *Round robin among expired slots (pick model).* With the fix above, two slots on bank 0 (rows 0 and 1) both expire. Round robin counts the old slot's precharge and activate as its turns, and each refresh moves the pointer back. The younger slot wins every second tie and the old one waited past 40 cycles. Fix: the slot that expired first owns the pick loop, with only the refresh requester beside it.
+#. *Round robin among expired slots (pick model).* With the fix above, two slots on bank 0 (rows 0 and 1) both expire. Round robin counts the old slot's precharge and activate as its turns, and each refresh moves the pointer back. The younger slot wins every second tie and the old one waited past 40 cycles. Fix in that model: the slot that expired first owns the pick loop, with only the refresh requester beside it.
 
    Testbench case: two ports alternate rows of one bank with the age limit set low and refresh running.
 
 #. *Move request kept through a flush (messages model).* The memory side asks for a move, and a core reset starts a flush before the grant. The top, with no grant outstanding, acknowledges the flush and is no longer flushing. It then sees the move request still raised and grants it. The grant reaches the memory side after its flush has ended, and rumur reports ``grant without a request``. Fix: rules 6 and 7 of the messages model (withdraw the request at the start of a flush, answer a grant that crossed it).
 
    Testbench case: a core reset in the cycle after a burst completes in the write FIFO, and in the cycle after the grant, followed by a write and a read of the same address.
+
+#. *Expired read starved by expiring writes (pick model, rule of the RTL).* In one run ``make model`` stopped with ``invariant "every head is picked within its wait bound" failed`` after 13,928,704 states (97 s) and printed the trace below. Cycle ``n`` is the ``n``-th pick of the trace, and the addresses are bank 0 row 0 unless stated.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 12 88
+
+      * - Cycle
+        - Event
+      * - 1
+        - Slot 0 captures a read, the watched head. A refresh is owed and every bank is closed.
+      * - 2
+        - REF is picked without a precharge of all banks.
+      * - 6, 7
+        - Slot 0 has expired, and its ACT is picked in cycle 7. Slot 1 captures a write in cycle 6. It loads in the ACT cycle and takes its hit from the fresh matrix row.
+      * - 12
+        - Both slots are expired page hits and ready. The tie among expired slots goes to slot 1 by round robin, and WR is picked.
+      * - 13 to 19
+        - The read is held by the stage mask and then by tWTR (WL + BL + 1 + T_WTR_L, 8 cycles). Slot 1 captures another write in cycle 13. ``claim_block`` holds it back while it is younger than the expired read hit, but not after it has expired itself.
+      * - 19
+        - The new write has expired and is picked, one cycle before the read would have been ready.
+      * - 26
+        - The same again. The whole state after cycle 26 equals the state after cycle 19 (and after cycle 12) except for the wait counter, so the sequence can repeat without end.
+      * - 27 to 37
+        - Slot 1 captures a read of bank 0 row 1 instead. Once expired it precharges bank 0 in cycle 33, while the read of slot 0 is still held by tWTR, because an expired requester may precharge past any page hit. Slot 0 activates its row again in cycle 37.
+      * - 41
+        - The watched read has waited 40 cycles.
+
+   A write picked in cycle ``p`` frees its slot, the port's next write head is captured in ``p + 1``, loads in ``p + 2`` and has expired from ``p + AGE_LIMIT + 4``. The read that the write holds back is ready in ``p + WL + BL + 1 + T_WTR_L``. A port that streams writes behind an expired read of another port therefore starves it whenever AGE_LIMIT + 4 is less than WL + BL + 1 + T_WTR_L, which with the reset timings (WL 11, T_WTR_L 12) is an AGE_LIMIT below 22. With several writing ports the expired writes can also come from different ports, which the two-slot model does not cover. In a scratch run with AGE_LIMIT 8 the loop above cannot form, and the bound of 40 cycles was passed instead by a sequence that does not repeat: a younger head's activate, the one return-buffer credit taken by a younger read, and a non-urgent precharge of all banks, which a read hit without credit does not hold off.
+
+   Other runs stop at a wait of 40 cycles that does not repeat. In the one seen, the expired read of slot 1 (bank 0 row 1) precharges and is overtaken by a younger head's activate to bank 1 (row commands of younger slots are never held back). The younger read then takes the only return-buffer credit, and while the expired read waits one cycle for it, a refresh that has not expired precharges all banks, because a read hit without credit is not an eligible page hit. The longest wait that the RTL's rule allows without the loop was not found, because the loop makes every bound fail.
+
+   This needs a change of the RTL's age rule, for example one under which an expired requester also holds back column commands of the other direction from requesters that expired after it. Testbench case: AGE_LIMIT 8, port 0 reads one row of a bank while port 1 streams page-hit writes to the same row, and the read must finish within a stated bound.
 
 Rules shown necessary by taking them out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,9 +248,14 @@ The testbench cases are: a core reset with core_clk stopped and restarted later,
 Demonstration on broken rules
 -----------------------------
 
-Each model was run once on a copy with a rule broken on purpose. The broken copies are not kept.
+Each model was run once on a copy outside the repository with a rule broken on purpose.
 
-* Pick model, same-cycle ready clear removed (the picked command no longer clears ready bits in the pick cycle): rumur printed ``Assertion failed: smc_pick.m:379.5-44: tRCD`` after 405 states. A head loads needing an activate, the activate is picked, and the same slot's read is picked in the next cycle. With the command-stage mask removed instead, the result is the same tRCD failure. With the matrix effect on a loading slot removed, the invariant ``hit bits follow the open rows`` fails when a head loads in the cycle of an activate to its row.
+* Pick model, column commands eligible without the ``ccd_short_free`` and ``group_free`` lockouts: rumur printed ``Assertion failed: ...: tCCD_S`` after 19,063 states, for two writes picked in consecutive cycles.
+* Messages model, head slot kept on flush_req (the top no longer clears it): rumur printed ``Assertion failed: ...: request from before a reset picked`` after 38,480 states, 25 rule firings from the start.
+
+The earlier demonstrations below were made on the earlier forms of the models, and the broken copies are not kept.
+
+* Pick model, same-cycle ready clear removed: rumur printed a tRCD failure after 405 states. With the command-stage mask removed instead, the result was the same. With the matrix effect on a loading slot removed, the invariant ``hit bits follow the open rows`` failed when a head loaded in the cycle of an activate to its row.
 * Messages model, read FIFO space reserved by the memory side at head capture instead of by the core side before the push: rumur printed ``deadlock`` after 16 steps. The core pushes two reads and takes no more read data. The first read fills the read FIFO, so the second waits at the head of the queue for space that only the core can free, and every request behind it waits too.
 * Messages model, reads no longer held behind a pending write request: rumur printed ``Assertion failed: read returned the wrong data`` after 11 steps.
 
@@ -210,16 +267,16 @@ The models fix the following points that the plan left open:
 * The acknowledge of the core side is an echo of release, not a level of "in reset", and release changes only after the acknowledge has followed. A level acknowledge either is missed when the core side leaves reset by itself, or is stale when the next reset comes.
 * The memory side ends a core-reset flush only with the core side's acknowledge as well as flush_ack, so a stopped core_clk keeps the port frozen instead of replaying requests.
 * A flush never waits for room in staging, because the top frees staging only by picking heads and the flushing memory side shows none.
-* The ready bits are cleared for two cycles after a pick, first by the pick and then by the command stage, and the timers are loaded with their value minus 3.
-* An expired requester holds back every younger one, because the age rule otherwise never applies to a requester that is kept from becoming ready.
+* The ready bits are cleared for two cycles after a pick, first by the pick and then by the command stage, and each timer is loaded with the distance of its rule between picks minus 3. T_RCD and T_RAS load their value minus 2, because they count from ACT-2. No pick is made in the cycle after an activate, so an activate needs no mask in its own pick cycle. The pick model checks these loads against the DRAM rules with the command generator's own formulas.
+
+The age rule is not settled. The rule of the RTL, under which expired requesters share the loop by weight credit and round robin and an expired requester holds back only younger column commands that would keep it waiting, starves a head (counterexample 4). The earlier form of the pick model gave the loop to the slot that expired first, with only the refresh requester beside it, and passed with that rule.
 
 Where the RTL differs
 ---------------------
 
-The models were written at the same time as the scheduler and the partition, not before them, so the RTL was not built from their results. The differences below are open, and each needs either an RTL change or a model of the rule that the RTL uses.
+The pick model now follows ``smc_scheduler`` and ``smc_cmd_gen`` in the three places listed here before: the age rule of the RTL, a precharge held back only by eligible page hits (a write with its move under way, a read with return-buffer credit), and REF issued without a precharge of all banks when every bank is closed, with the refresh age counted in owed intervals. The age rule fails in that model (counterexample 4), which is open against the RTL.
 
-* Age rule. ``smc_scheduler`` does not give the loop to the slot that expired first. An expired slot instead holds back younger column commands to its bank when it needs a precharge, and younger column commands of the other direction when it is a page hit. Counterexamples 1 and 2 are therefore not closed by the rule the model checked, and their testbench cases are not written yet.
-* Precharge against page hits. ``smc_scheduler`` counts only eligible page hits (a write with its move under way, a read with return-buffer credit) when it decides whether a precharge may go. The model counts every pending page hit.
-* Refresh. ``smc_cmd_gen`` issues REF without a precharge-all when every bank is already closed, and measures the refresh age in owed intervals. The model always precharges all banks first and counts the age in cycles.
-* Release handshake. ``smc_port`` releases its core side after six toggles of a heartbeat that the core side sends while it is held, not by the four-phase handshake of rule 9. The threshold is argued, not proved.
+The following differences are still open:
+
+* Release handshake. ``smc_port`` releases its core side after six toggles of a heartbeat that the core side sends while it is held (``smc_core_control``, ``smc_flush_control``), and ``mem_flush_req`` and ``mem_flush_ack`` are levels, with the memory side waiting for the acknowledge to be low before it counts a high one. The messages model still uses the four-phase handshake of rule 9 and single flush_req and flush_ack messages, so the RTL's rule is not model-checked. The threshold of six toggles rests on synchronizer latencies, so a model of it needs both clock domains edge by edge, with the two-stage synchronizers of the heartbeat and of the Gray pointers and a bound on the ratio of the clocks. That model was not written.
 * Counterexample 3 is handled in ``smc_wr_fifo``, which ignores a grant that arrives after it dropped ``mem_wr_avail`` or raised ``mem_flush_req``, and in ``smc_wr_stage``, which writes beats only with ``mem_wr_valid`` and waits for moves in flight before it acknowledges a flush. No directed testbench case for it has been written yet.

@@ -36,7 +36,8 @@ $(BUILD)/%.log: $(BUILD)/%
 	if [ $$status -eq 124 ]; then \
 	  echo "check: $* ran past $(TIME_LIMIT) s"; exit 1; \
 	elif [ $$status -ne 0 ]; then \
-	  grep -v "thread [0-9]*:" $@.run | head -80; \
+	  grep -A2 "error trace for the error" $@.run; \
+	  grep "states, " $@.run; \
 	  echo "check: $* failed, full output in $@.run"; exit 1; \
 	fi
 	@mv $@.run $@

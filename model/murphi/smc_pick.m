@@ -7,65 +7,89 @@ const
   GROUPS: 2;
   CLOSED: ROWS;
 
-  -- DRAM timings in mc_clk cycles, scaled down
+  -- register values, scaled down
   T_RCD: 4;
-  T_RP: 4;
+  T_RPPB: 4;
+  T_RPAB: 4;
   T_RAS: 5;
   T_RRD: 4;
-  T_CCD_S: 2;
-  T_CCD_L: 3;
+  T_WR: 0;
   T_RTP: 4;
-  T_WR: 5;
-  T_WTR: 4;
-  T_RTW: 4;
-  T_RPAB: 4;
-  T_RFC: 5;
-  T_REFI: 16;
-  READ_LATENCY: 3;
-  WRITE_LATENCY: 1;
-  BURST: 2;
-
-  -- A pick in cycle p is first seen through reloaded timers by the pick in p + PIPE.
-  PIPE: 3;
-
+  T_WTR_L: 1;
+  T_WTR_S: 0;
+  T_CCD_L: 3;
+  T_CCD_S: 2;
+  T_RTW: 5;
+  T_RFCAB: 5;
+  T_REFI: 24;
+  RL: 4;
+  WL: 4;
+  REF_POSTPONE: 2;
+  TICKS: 1;
   AGE_LIMIT: 3;
-  REF_LIMIT: 4;
-  WAIT_CAP: 56;
-  REF_CAP: 16;
+  BL: 2;
 
-  CREDITS: 2;
+  -- reload values of the command generator
+  RCD_LOAD: T_RCD - 2;
+  RP_LOAD: T_RPPB - 3;
+  RAS_LOAD: T_RAS - 2;
+  RTP_LOAD: T_RTP - 3;
+  WR_LOAD: WL + T_WR;
+  RRD_LOAD: T_RRD - 3;
+  RPAB_LOAD: T_RPAB - 3;
+  RFC_LOAD: T_RFCAB - 3;
+  WTR_LONG_LOAD: WL + T_WTR_L;
+  WTR_SHORT_LOAD: WL + T_WTR_S;
+  RTW_LOAD: T_RTW - 3;
+  CCD_SHORT_LOAD: T_CCD_S - 1;
+  CCD_LONG_LOAD: T_CCD_L - 1;
+
+  -- DRAM rules between commands, counted from ACT-1 where an activate is concerned
+  RCD_GAP: T_RCD + 1;
+  RAS_GAP: T_RAS + 1;
+  WR_GAP: WL + BL + 1 + T_WR;
+  WTR_LONG_GAP: WL + BL + 1 + T_WTR_L;
+  WTR_SHORT_GAP: WL + BL + 1 + T_WTR_S;
+  BUS_SPAN: RL + BL;
+
+  WAIT_CAP: 40;
+  NONE: SLOTS;
+  CREDITS: 1;
   CREDIT_DELAY: 4;
-
-  BUS_SPAN: READ_LATENCY + BURST;
-  NONE: SLOTS + 1;
-  LOADS: 8;
+  MOVE_LIMIT: 2;
+  -- addresses b0r0, b0r1 and b1r0, so rows conflict in bank 0 only
+  ADDRESSES: 3;
+  MOVE: 3 * ADDRESSES + 1;
+  OWED_CAP: REF_POSTPONE + 1;
 
 type
   slot_t: 0..SLOTS - 1;
-  requester_t: 0..SLOTS;
-  pick_t: 0..SLOTS + 1;
   bank_t: 0..BANKS - 1;
   row_t: 0..ROWS - 1;
   open_t: 0..ROWS;
   group_t: 0..GROUPS - 1;
-  load_t: 0..LOADS;
-  kind_t: enum { READ, WRITE };
-  need_t: enum { COLUMN, ACTIVATE, PRECHARGE };
+  input_t: 0..MOVE;
+  address_t: 0..ADDRESSES - 1;
   command_t: enum { NOP, RD, WR, ACT, PRE, PREAB, REF };
-  refresh_t: enum { REF_IDLE, REF_WANT_PREAB, REF_WANT_REF };
-  timer_t: 0..3;
-  age_t: 0..WAIT_CAP;
-  ref_age_t: 0..REF_CAP;
+  age_t: 0..AGE_LIMIT;
+  watch_t: 0..SLOTS;
   credit_t: 0..CREDITS;
+  slot_set: array[slot_t] of boolean;
 
   slot_r: record
-    valid: boolean;
-    kind: kind_t;
+    full: boolean;
+    loading: boolean;
+    write: boolean;
     bank: bank_t;
     row: row_t;
-    need: need_t;
-    ready: boolean;
     age: age_t;
+    expired: boolean;
+    hit: boolean;
+    conflict: boolean;
+    column_ready: boolean;
+    precharge_ready: boolean;
+    activate_ready: boolean;
+    write_ready: boolean;
   end;
 
   command_r: record
@@ -75,43 +99,71 @@ type
   end;
 
 var
-  -- scheduler tables
+  -- scheduler
   slot: array[slot_t] of slot_r;
-  same_bank: array[slot_t] of array[slot_t] of boolean;
-  same_row: array[slot_t] of array[slot_t] of boolean;
-  open_row: array[bank_t] of open_t;
-  round_robin: requester_t;
-  ccd_short: 0..T_CCD_S - 1;
-  ccd_long: array[group_t] of 0..T_CCD_L - 1;
+  pair_bank: boolean;
+  pair_row: boolean;
+  bank_open: array[bank_t] of boolean;
+  open_row: array[bank_t] of row_t;
+  ccd_short: 0..CCD_SHORT_LOAD;
+  ccd_short_free: boolean;
+  ccd_long: array[group_t] of 0..CCD_LONG_LOAD;
+  group_free: array[group_t] of boolean;
   credit: credit_t;
-  credit_return: array[0..CREDIT_DELAY - 1] of boolean;
-  refresh: refresh_t;
+  credit_left: boolean;
+  has_weight_credit: slot_set;
+  round_robin: slot_set;
   refresh_ready: boolean;
-  refresh_age: ref_age_t;
-  refresh_interval: 0..T_REFI;
-
-  -- command stage and timers
+  refresh_started: boolean;
+  bus_hold: boolean;
+  ports_on: boolean;
   stage: command_r;
-  column_wait: array[bank_t] of timer_t;
-  activate_wait: array[bank_t] of timer_t;
-  precharge_wait: array[bank_t] of timer_t;
-  rrd_wait: timer_t;
-  wtr_wait: timer_t;
-  rtw_wait: timer_t;
-  rpab_wait: timer_t;
+
+  -- command generator
+  column_wait: array[bank_t] of 0..RCD_LOAD;
+  activate_wait: array[bank_t] of 0..RP_LOAD;
+  precharge_wait: array[bank_t] of 0..WR_LOAD;
+  rrd_wait: 0..RRD_LOAD;
+  rpab_wait: 0..RPAB_LOAD;
+  rfc_wait: 0..RFC_LOAD;
+  wtr_wait: array[group_t] of 0..WTR_LONG_LOAD;
+  rtw_wait: 0..RTW_LOAD;
+  owed: 0..OWED_CAP;
+  refresh_owed: boolean;
+  refresh_expired: boolean;
+  init_done: boolean;
+
+  -- refresh ticks still to come, and the cycles since the tick that brought the
+  -- refresh to its limit
+  ticks_left: 0..TICKS;
+  limit_wait: 0..T_REFI;
+
+  -- next step of the cycle (the pick, or the inputs of a slot), and the slots freed
+  -- by the pick
+  step: 0..SLOTS;
+  freed: slot_set;
+
+  -- one head, chosen when it loads, whose wait is measured
+  watch: watch_t;
+  watch_wait: 0..WAIT_CAP;
+
+  -- return buffer
+  credit_return: array[0..CREDIT_DELAY - 1] of boolean;
 
   -- DRAM-side monitor
   dram_open: array[bank_t] of open_t;
-  since_act: array[bank_t] of 0..T_RAS;
-  since_pre: array[bank_t] of 0..T_RP;
+  since_act: array[bank_t] of 0..RAS_GAP;
+  since_pre: array[bank_t] of 0..T_RPPB;
   since_rd: array[bank_t] of 0..T_RTP;
-  since_wr: array[bank_t] of 0..T_WR;
+  since_wr: array[bank_t] of 0..WR_GAP;
+  since_group_wr: array[group_t] of 0..WTR_LONG_GAP;
   since_column: 0..T_CCD_S;
   since_group_column: array[group_t] of 0..T_CCD_L;
   since_any_act: 0..T_RRD;
   since_any_rd: 0..T_RTW;
-  since_any_wr: 0..T_WTR;
-  since_ref: 0..T_RFC;
+  since_preab: 0..T_RPAB;
+  since_ref: 0..T_RFCAB;
+  after_act: boolean;
   data_bus: array[0..BUS_SPAN - 1] of boolean;
 
 function group_of(b: bank_t): group_t;
@@ -119,376 +171,88 @@ begin
   return b % GROUPS;
 end;
 
-function reload(t: 0..15): timer_t;
+function count(t: 0..15): 0..15;
 begin
-  if t > PIPE then
-    return t - PIPE;
+  if t != 0 then
+    return t - 1;
   endif;
   return 0;
 end;
 
-function later(a: timer_t; b: timer_t): timer_t;
+function later(load: 0..15; current: 0..15): 0..15;
 begin
-  if a > b then
-    return a;
+  if load > current then
+    return load;
   endif;
-  return b;
+  return current;
 end;
 
-function need_from_open(o: open_t; r: row_t): need_t;
+function any_of(x: slot_set): boolean;
 begin
-  if o = CLOSED then
-    return ACTIVATE;
-  elsif o = r then
-    return COLUMN;
-  endif;
-  return PRECHARGE;
+  return exists s: slot_t do x[s] end;
 end;
 
--- Requester state
-
-function expired(r: requester_t): boolean;
+function live(s: slot_t): boolean;
 begin
-  if r = SLOTS then
-    return refresh != REF_IDLE & refresh_age >= REF_LIMIT;
-  endif;
-  return slot[r].valid & slot[r].age >= AGE_LIMIT;
+  return slot[s].full & !slot[s].loading;
 end;
 
-function refresh_blocking(): boolean;
+-- The registered pair stands for two slots once neither is loading. A loading slot
+-- uses the fresh comparison, which is the matrix row it writes.
+function matrix_bank(s: slot_t; k: slot_t): boolean;
 begin
-  return expired(SLOTS);
-end;
-
-function hit_remains(s: slot_t): boolean;
-begin
-  for j: slot_t do
-    if j != s & slot[j].valid then
-      if same_bank[s][j] & slot[j].need = COLUMN then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function any_hit(): boolean;
-begin
-  for j: slot_t do
-    if slot[j].valid then
-      if slot[j].need = COLUMN then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function eligible(r: requester_t): boolean;
-begin
-  if r = SLOTS then
-    if refresh = REF_IDLE | !refresh_ready then
-      return false;
-    endif;
-    if refresh = REF_WANT_PREAB then
-      return expired(SLOTS) | !any_hit();
-    endif;
+  if s = k then
     return true;
+  elsif slot[s].loading | slot[k].loading then
+    return slot[s].bank = slot[k].bank;
   endif;
+  return pair_bank;
+end;
 
-  if !slot[r].valid then
-    return false;
-  endif;
-  if !slot[r].ready then
-    return false;
-  endif;
-
-  switch slot[r].need
-  case COLUMN:
-    if refresh_blocking() then
-      return false;
-    endif;
-    if ccd_short != 0 | ccd_long[group_of(slot[r].bank)] != 0 then
-      return false;
-    endif;
-    if slot[r].kind = READ & credit = 0 then
-      return false;
-    endif;
+function matrix_row(s: slot_t; k: slot_t): boolean;
+begin
+  if s = k then
     return true;
-  case ACTIVATE:
-    return !refresh_blocking() & refresh != REF_WANT_REF;
-  case PRECHARGE:
-    return expired(r) | !hit_remains(r);
-  endswitch;
-end;
-
-function priority_class(r: requester_t): 0..2;
-begin
-  if expired(r) then
-    return 0;
+  elsif slot[s].loading | slot[k].loading then
+    return slot[s].row = slot[k].row;
   endif;
-  if r != SLOTS then
-    if slot[r].need = COLUMN then
-      return 1;
-    endif;
+  return pair_row;
+end;
+
+-- Timer readiness of the command generator
+
+function read_ok(b: bank_t): boolean;
+begin
+  return column_wait[b] = 0 & wtr_wait[group_of(b)] = 0;
+end;
+
+function write_ok(b: bank_t): boolean;
+begin
+  return column_wait[b] = 0 & rtw_wait = 0;
+end;
+
+function activate_ok(b: bank_t): boolean;
+begin
+  return activate_wait[b] = 0 & rrd_wait = 0 & rpab_wait = 0 & rfc_wait = 0;
+end;
+
+function precharge_all_ok(): boolean;
+begin
+  return forall b: bank_t do precharge_wait[b] = 0 end;
+end;
+
+function refresh_ok(): boolean;
+begin
+  return (forall b: bank_t do activate_wait[b] = 0 end) & rpab_wait = 0 & rfc_wait = 0;
+end;
+
+-- Refreshes owed as the DRAM counts them, with a REF counted at its pick
+function refresh_debt(): 0..OWED_CAP;
+begin
+  if stage.command = REF then
+    return owed - 1;
   endif;
-  return 2;
-end;
-
--- The first slot to expire owns the pick loop until it is served, with only the
--- refresh requester beside it. Younger requests can otherwise keep its timers from
--- expiring, and round robin counts its row commands as turns.
-function owner(): pick_t;
-var chosen: pick_t;
-begin
-  chosen := NONE;
-  for s: slot_t do
-    if expired(s) then
-      if chosen = NONE then
-        chosen := s;
-      elsif slot[s].age > slot[chosen].age then
-        chosen := s;
-      endif;
-    endif;
-  endfor;
-  return chosen;
-end;
-
-function choose(): pick_t;
-var best: 0..3;
-    chosen: pick_t;
-    r: requester_t;
-    first: pick_t;
-begin
-  best := 3;
-  chosen := NONE;
-  first := owner();
-  for k: requester_t do
-    r := (round_robin + k) % (SLOTS + 1);
-    if eligible(r) & (first = NONE | r = first | r = SLOTS) then
-      if priority_class(r) < best then
-        best := priority_class(r);
-        chosen := r;
-      endif;
-    endif;
-  endfor;
-  return chosen;
-end;
-
-function command_of(p: pick_t): command_r;
-var c: command_r;
-begin
-  undefine c;
-  c.command := NOP;
-  if p = NONE then
-    return c;
-  endif;
-  if p = SLOTS then
-    if refresh = REF_WANT_PREAB then
-      c.command := PREAB;
-    else
-      c.command := REF;
-    endif;
-    return c;
-  endif;
-  c.bank := slot[p].bank;
-  c.row := slot[p].row;
-  switch slot[p].need
-  case COLUMN:
-    if slot[p].kind = READ then
-      c.command := RD;
-    else
-      c.command := WR;
-    endif;
-  case ACTIVATE:
-    c.command := ACT;
-  case PRECHARGE:
-    c.command := PRE;
-  endswitch;
-  return c;
-end;
-
--- Readiness masks
-
--- A command blocks these requests until its reloaded timers take over.
-function blocks(c: command_r; need: need_t; kind: kind_t; b: bank_t): boolean;
-begin
-  switch c.command
-  case NOP:
-    return false;
-  case ACT:
-    return b = c.bank | need = ACTIVATE;
-  case PRE:
-    return b = c.bank;
-  case PREAB:
-    return true;
-  case REF:
-    return need = ACTIVATE;
-  case RD:
-    return (need = PRECHARGE & b = c.bank) | (need = COLUMN & kind = WRITE);
-  case WR:
-    return (need = PRECHARGE & b = c.bank) | (need = COLUMN & kind = READ);
-  endswitch;
-end;
-
-function refresh_blocked_by(c: command_r; state: refresh_t): boolean;
-begin
-  if state = REF_WANT_PREAB then
-    return c.command = ACT | c.command = RD | c.command = WR;
-  endif;
-  return c.command = PREAB;
-end;
-
-function timers_ready(need: need_t; kind: kind_t; b: bank_t): boolean;
-begin
-  switch need
-  case COLUMN:
-    if kind = READ then
-      return column_wait[b] = 0 & wtr_wait = 0;
-    endif;
-    return column_wait[b] = 0 & rtw_wait = 0;
-  case ACTIVATE:
-    return activate_wait[b] = 0 & rrd_wait = 0;
-  case PRECHARGE:
-    return precharge_wait[b] = 0;
-  endswitch;
-end;
-
-function refresh_timers_ready(state: refresh_t): boolean;
-begin
-  if state = REF_WANT_PREAB then
-    for b: bank_t do
-      if precharge_wait[b] != 0 then
-        return false;
-      endif;
-    endfor;
-    return true;
-  endif;
-  return rpab_wait = 0;
-end;
-
--- DRAM-side monitor
-
-procedure monitor(c: command_r);
-begin
-  switch c.command
-  case NOP:
-  case RD, WR:
-    assert dram_open[c.bank] != CLOSED "column command to a closed bank";
-    assert dram_open[c.bank] = c.row "column command to a wrong row";
-    assert since_act[c.bank] >= T_RCD "tRCD";
-    assert since_column >= T_CCD_S "tCCD_S";
-    assert since_group_column[group_of(c.bank)] >= T_CCD_L "tCCD_L";
-    if c.command = RD then
-      assert since_any_wr >= T_WTR "write to read";
-      for k := READ_LATENCY to READ_LATENCY + BURST - 1 do
-        assert !data_bus[k] "data bus overlap";
-        data_bus[k] := true;
-      endfor;
-      since_rd[c.bank] := 0;
-      since_any_rd := 0;
-    else
-      assert since_any_rd >= T_RTW "read to write";
-      for k := WRITE_LATENCY to WRITE_LATENCY + BURST - 1 do
-        assert !data_bus[k] "data bus overlap";
-        data_bus[k] := true;
-      endfor;
-      since_wr[c.bank] := 0;
-      since_any_wr := 0;
-    endif;
-    since_column := 0;
-    since_group_column[group_of(c.bank)] := 0;
-  case ACT:
-    assert dram_open[c.bank] = CLOSED "activate to an open bank";
-    assert since_pre[c.bank] >= T_RP "tRP";
-    assert since_any_act >= T_RRD "tRRD";
-    assert since_ref >= T_RFC "tRFC";
-    dram_open[c.bank] := c.row;
-    since_act[c.bank] := 0;
-    since_any_act := 0;
-  case PRE:
-    assert since_act[c.bank] >= T_RAS "tRAS";
-    assert since_rd[c.bank] >= T_RTP "tRTP";
-    assert since_wr[c.bank] >= T_WR "write recovery";
-    dram_open[c.bank] := CLOSED;
-    since_pre[c.bank] := 0;
-  case PREAB:
-    for b: bank_t do
-      assert since_act[b] >= T_RAS "tRAS";
-      assert since_rd[b] >= T_RTP "tRTP";
-      assert since_wr[b] >= T_WR "write recovery";
-      dram_open[b] := CLOSED;
-      since_pre[b] := 0;
-    endfor;
-  case REF:
-    for b: bank_t do
-      assert dram_open[b] = CLOSED "refresh with an open bank";
-      assert since_pre[b] >= T_RPAB "tRPab";
-    endfor;
-    since_ref := 0;
-  endswitch;
-end;
-
-procedure monitor_tick();
-begin
-  for b: bank_t do
-    if since_act[b] < T_RAS then since_act[b] := since_act[b] + 1; endif;
-    if since_pre[b] < T_RP then since_pre[b] := since_pre[b] + 1; endif;
-    if since_rd[b] < T_RTP then since_rd[b] := since_rd[b] + 1; endif;
-    if since_wr[b] < T_WR then since_wr[b] := since_wr[b] + 1; endif;
-  endfor;
-  for g: group_t do
-    if since_group_column[g] < T_CCD_L then since_group_column[g] := since_group_column[g] + 1; endif;
-  endfor;
-  if since_column < T_CCD_S then since_column := since_column + 1; endif;
-  if since_any_act < T_RRD then since_any_act := since_any_act + 1; endif;
-  if since_any_rd < T_RTW then since_any_rd := since_any_rd + 1; endif;
-  if since_any_wr < T_WTR then since_any_wr := since_any_wr + 1; endif;
-  if since_ref < T_RFC then since_ref := since_ref + 1; endif;
-  for k := 0 to BUS_SPAN - 2 do
-    data_bus[k] := data_bus[k + 1];
-  endfor;
-  data_bus[BUS_SPAN - 1] := false;
-end;
-
--- Timers of the command generator
-
-procedure load_timers(c: command_r);
-begin
-  for b: bank_t do
-    if column_wait[b] > 0 then column_wait[b] := column_wait[b] - 1; endif;
-    if activate_wait[b] > 0 then activate_wait[b] := activate_wait[b] - 1; endif;
-    if precharge_wait[b] > 0 then precharge_wait[b] := precharge_wait[b] - 1; endif;
-  endfor;
-  if rrd_wait > 0 then rrd_wait := rrd_wait - 1; endif;
-  if wtr_wait > 0 then wtr_wait := wtr_wait - 1; endif;
-  if rtw_wait > 0 then rtw_wait := rtw_wait - 1; endif;
-  if rpab_wait > 0 then rpab_wait := rpab_wait - 1; endif;
-
-  switch c.command
-  case NOP:
-  case ACT:
-    column_wait[c.bank] := reload(T_RCD);
-    precharge_wait[c.bank] := later(precharge_wait[c.bank], reload(T_RAS));
-    rrd_wait := reload(T_RRD);
-  case PRE:
-    activate_wait[c.bank] := later(activate_wait[c.bank], reload(T_RP));
-  case PREAB:
-    for b: bank_t do
-      activate_wait[b] := later(activate_wait[b], reload(T_RPAB));
-    endfor;
-    rpab_wait := reload(T_RPAB);
-  case REF:
-    for b: bank_t do
-      activate_wait[b] := later(activate_wait[b], reload(T_RFC));
-    endfor;
-  case RD:
-    precharge_wait[c.bank] := later(precharge_wait[c.bank], reload(T_RTP));
-    rtw_wait := reload(T_RTW);
-  case WR:
-    precharge_wait[c.bank] := later(precharge_wait[c.bank], reload(T_WR));
-    wtr_wait := reload(T_WTR);
-  endswitch;
+  return owed;
 end;
 
 function outstanding_reads(): 0..CREDIT_DELAY;
@@ -503,323 +267,794 @@ begin
   return n;
 end;
 
-procedure free_slot(s: slot_t);
+-- DRAM-side monitor
+
+procedure monitor(c: command_r);
 begin
-  undefine slot[s];
-  slot[s].valid := false;
-  for j: slot_t do
-    undefine same_bank[s][j];
-    undefine same_row[s][j];
-    undefine same_bank[j][s];
-    undefine same_row[j][s];
+  if c.command != NOP then
+    assert !after_act "command in the ACT-2 cycle";
+  endif;
+
+  switch c.command
+  case NOP:
+  case RD, WR:
+    assert dram_open[c.bank] != CLOSED "column command to a closed bank";
+    assert dram_open[c.bank] = c.row "column command to a wrong row";
+    assert since_act[c.bank] >= RCD_GAP "tRCD";
+    assert since_column >= T_CCD_S "tCCD_S";
+    assert since_group_column[group_of(c.bank)] >= T_CCD_L "tCCD_L";
+    if c.command = RD then
+      assert since_group_wr[group_of(c.bank)] >= WTR_LONG_GAP "tWTR_L";
+      for g: group_t do
+        assert since_group_wr[g] >= WTR_SHORT_GAP "tWTR_S";
+      endfor;
+      for k := RL to RL + BL - 1 do
+        assert !data_bus[k] "data bus overlap";
+        data_bus[k] := true;
+      endfor;
+      since_rd[c.bank] := 0;
+      since_any_rd := 0;
+    else
+      assert since_any_rd >= T_RTW "tRTW";
+      for k := WL to WL + BL - 1 do
+        assert !data_bus[k] "data bus overlap";
+        data_bus[k] := true;
+      endfor;
+      since_wr[c.bank] := 0;
+      since_group_wr[group_of(c.bank)] := 0;
+    endif;
+    since_column := 0;
+    since_group_column[group_of(c.bank)] := 0;
+  case ACT:
+    assert dram_open[c.bank] = CLOSED "activate to an open bank";
+    assert since_pre[c.bank] >= T_RPPB "tRPpb";
+    assert since_preab >= T_RPAB "tRPab";
+    assert since_any_act >= T_RRD "tRRD";
+    assert since_ref >= T_RFCAB "tRFCab";
+    dram_open[c.bank] := c.row;
+    since_act[c.bank] := 0;
+    since_pre[c.bank] := T_RPPB;
+    since_any_act := 0;
+  case PRE:
+    assert since_act[c.bank] >= RAS_GAP "tRAS";
+    assert since_rd[c.bank] >= T_RTP "tRTP";
+    assert since_wr[c.bank] >= WR_GAP "tWR";
+    dram_open[c.bank] := CLOSED;
+    since_pre[c.bank] := 0;
+    since_act[c.bank] := RAS_GAP;
+    since_rd[c.bank] := T_RTP;
+    since_wr[c.bank] := WR_GAP;
+  case PREAB:
+    for b: bank_t do
+      if dram_open[b] != CLOSED then
+        assert since_act[b] >= RAS_GAP "tRAS";
+        assert since_rd[b] >= T_RTP "tRTP";
+        assert since_wr[b] >= WR_GAP "tWR";
+      endif;
+      dram_open[b] := CLOSED;
+      since_act[b] := RAS_GAP;
+      since_rd[b] := T_RTP;
+      since_wr[b] := WR_GAP;
+    endfor;
+    since_preab := 0;
+  case REF:
+    for b: bank_t do
+      assert dram_open[b] = CLOSED "refresh with an open bank";
+      assert since_pre[b] >= T_RPPB "tRPpb";
+    endfor;
+    assert since_preab >= T_RPAB "tRPab";
+    assert since_ref >= T_RFCAB "tRFCab";
+    since_ref := 0;
+  endswitch;
+  after_act := c.command = ACT;
+end;
+
+procedure monitor_tick();
+begin
+  for b: bank_t do
+    if since_act[b] < RAS_GAP then since_act[b] := since_act[b] + 1; endif;
+    if since_pre[b] < T_RPPB then since_pre[b] := since_pre[b] + 1; endif;
+    if since_rd[b] < T_RTP then since_rd[b] := since_rd[b] + 1; endif;
+    if since_wr[b] < WR_GAP then since_wr[b] := since_wr[b] + 1; endif;
   endfor;
+  for g: group_t do
+    if since_group_column[g] < T_CCD_L then since_group_column[g] := since_group_column[g] + 1; endif;
+    if since_group_wr[g] < WTR_LONG_GAP then since_group_wr[g] := since_group_wr[g] + 1; endif;
+  endfor;
+  if since_column < T_CCD_S then since_column := since_column + 1; endif;
+  if since_any_act < T_RRD then since_any_act := since_any_act + 1; endif;
+  if since_any_rd < T_RTW then since_any_rd := since_any_rd + 1; endif;
+  if since_preab < T_RPAB then since_preab := since_preab + 1; endif;
+  if since_ref < T_RFCAB then since_ref := since_ref + 1; endif;
+  for k := 0 to BUS_SPAN - 2 do
+    data_bus[k] := data_bus[k + 1];
+  endfor;
+  data_bus[BUS_SPAN - 1] := false;
+end;
+
+-- Command generator, clocked by the registered pick
+
+procedure command_generator(c: command_r; tick: boolean);
+var wtr_load: 0..WTR_LONG_LOAD;
+begin
+  for b: bank_t do
+    if c.command = ACT & c.bank = b then
+      column_wait[b] := RCD_LOAD;
+    else
+      column_wait[b] := count(column_wait[b]);
+    endif;
+    if c.command = PRE & c.bank = b then
+      activate_wait[b] := RP_LOAD;
+    else
+      activate_wait[b] := count(activate_wait[b]);
+    endif;
+    if c.command = ACT & c.bank = b then
+      precharge_wait[b] := later(RAS_LOAD, count(precharge_wait[b]));
+    elsif c.command = RD & c.bank = b then
+      precharge_wait[b] := later(RTP_LOAD, count(precharge_wait[b]));
+    elsif c.command = WR & c.bank = b then
+      precharge_wait[b] := later(WR_LOAD, count(precharge_wait[b]));
+    else
+      precharge_wait[b] := count(precharge_wait[b]);
+    endif;
+  endfor;
+
+  if c.command = ACT then rrd_wait := RRD_LOAD; else rrd_wait := count(rrd_wait); endif;
+  if c.command = PREAB then rpab_wait := RPAB_LOAD; else rpab_wait := count(rpab_wait); endif;
+  if c.command = REF then rfc_wait := RFC_LOAD; else rfc_wait := count(rfc_wait); endif;
+  if c.command = RD then rtw_wait := RTW_LOAD; else rtw_wait := count(rtw_wait); endif;
+
+  for g: group_t do
+    if c.command = WR & group_of(c.bank) = g then
+      wtr_load := WTR_LONG_LOAD;
+    else
+      wtr_load := WTR_SHORT_LOAD;
+    endif;
+    if c.command = WR then
+      wtr_wait[g] := later(wtr_load, count(wtr_wait[g]));
+    else
+      wtr_wait[g] := count(wtr_wait[g]);
+    endif;
+  endfor;
+
+  -- count refresh intervals owed, unchanged by a tick in the cycle of a REF
+  if tick & c.command != REF then
+    assert owed < OWED_CAP "refresh owed past its cap";
+    owed := owed + 1;
+  elsif !tick & c.command = REF & owed != 0 then
+    owed := owed - 1;
+  endif;
+  refresh_owed := owed != 0;
+  refresh_expired := owed != 0 & owed >= REF_POSTPONE;
+  if c.command = REF then
+    init_done := true;
+  endif;
 end;
 
 -- One mc_clk cycle
 
-procedure cycle(load: array[slot_t] of load_t; tick: boolean);
-var p: pick_t;
-    c: command_r;
-    old_stage: command_r;
-    loading: array[slot_t] of boolean;
-    registered_open: array[bank_t] of open_t;
-    lb: bank_t;
-    lr: row_t;
+procedure pick_cycle(tick: boolean);
+var
+  active: slot_set;
+  closed: slot_set;
+  hit_eligible: slot_set;
+  expired_conflict: slot_set;
+  bank_hit: slot_set;
+  claim_block: slot_set;
+  column_eligible: slot_set;
+  row_eligible: slot_set;
+  class_expired: slot_set;
+  class_hit: slot_set;
+  class_row: slot_set;
+  selected: slot_set;
+  with_credit: slot_set;
+  candidates: slot_set;
+  ahead: slot_set;
+  search: slot_set;
+  chosen: slot_set;
+  pick_column: slot_set;
+  pick_activate: slot_set;
+  pick_precharge: slot_set;
+  touch_precharge: slot_set;
+  touch_column: slot_set;
+  next_hit: slot_set;
+  next_conflict: slot_set;
+  next_column_ready: slot_set;
+  next_precharge_ready: slot_set;
+  next_activate_ready: slot_set;
+  next_full: slot_set;
+  expired_read_hit: boolean;
+  expired_write_hit: boolean;
+  any_hit: boolean;
+  refresh_urgent: boolean;
+  refresh_command: boolean;
+  refresh_eligible: boolean;
+  take_refresh: boolean;
+  reload_credit: boolean;
+  found: boolean;
+  picked_read: boolean;
+  picked_write: boolean;
+  picked_activate: boolean;
+  picked_precharge_all: boolean;
+  picked_refresh: boolean;
+  picked_any: boolean;
+  next_refresh_ready: boolean;
+  next_ports_on: boolean;
+  c: command_r;
+  old_stage: command_r;
+  base_hit: boolean;
+  base_conflict: boolean;
+  activate_touch: boolean;
+  activate_row: boolean;
+  stage_bank: boolean;
+  opposite: boolean;
+  stage_opposite: boolean;
+  credit_sum: 0..CREDITS;
+  returned: boolean;
 begin
-  -- pick from registered bits
-  registered_open := open_row;
-  p := choose();
-  c := command_of(p);
+  -- eligibility from registered bits
+  refresh_urgent := refresh_expired | refresh_started;
+  refresh_command := refresh_started | !(exists b: bank_t do bank_open[b] end);
+
+  for s: slot_t do
+    active[s] := live(s);
+    closed[s] := active[s] & !slot[s].hit & !slot[s].conflict;
+    hit_eligible[s] := false;
+    if active[s] then
+      if slot[s].write then
+        hit_eligible[s] := slot[s].hit & slot[s].write_ready;
+      else
+        hit_eligible[s] := slot[s].hit & credit_left;
+      endif;
+    endif;
+    expired_conflict[s] := active[s] & slot[s].expired & slot[s].conflict;
+  endfor;
+
+  expired_read_hit := exists s: slot_t do hit_eligible[s] & slot[s].expired & !slot[s].write end;
+  expired_write_hit := exists s: slot_t do hit_eligible[s] & slot[s].expired & slot[s].write end;
+  any_hit := any_of(hit_eligible) & ports_on;
+
+  -- An expired slot holds back younger column commands to its bank when it needs a
+  -- precharge, and younger column commands of the other direction when it is a hit.
+  for s: slot_t do
+    bank_hit[s] := false;
+    claim_block[s] := false;
+    if active[s] then
+      for k: slot_t do
+        if k != s & active[k] then
+          bank_hit[s] := bank_hit[s] | (pair_bank & hit_eligible[k]);
+          claim_block[s] := claim_block[s] | (pair_bank & expired_conflict[k]);
+        endif;
+      endfor;
+      if slot[s].write then
+        claim_block[s] := !slot[s].expired & (claim_block[s] | expired_read_hit);
+      else
+        claim_block[s] := !slot[s].expired & (claim_block[s] | expired_write_hit);
+      endif;
+    endif;
+  endfor;
+
+  for s: slot_t do
+    column_eligible[s] := hit_eligible[s] & slot[s].column_ready & ccd_short_free
+                          & group_free[group_of(slot[s].bank)] & !claim_block[s] & ports_on;
+    row_eligible[s] := active[s] & ports_on
+                       & ((slot[s].conflict & slot[s].precharge_ready & (slot[s].expired | !bank_hit[s]))
+                          | (closed[s] & slot[s].activate_ready));
+  endfor;
+
+  refresh_eligible := (refresh_owed | refresh_started) & refresh_ready & !bus_hold
+                      & (refresh_urgent | !any_hit);
+
+  -- choose: expired, then page hits, then refresh, then row commands
+  for s: slot_t do
+    class_expired[s] := (column_eligible[s] | row_eligible[s]) & active[s] & slot[s].expired;
+    class_hit[s] := column_eligible[s] & !slot[s].expired;
+    class_row[s] := row_eligible[s] & !slot[s].expired;
+  endfor;
+  if any_of(class_expired) then
+    selected := class_expired;
+  elsif any_of(class_hit) then
+    selected := class_hit;
+  else
+    selected := class_row;
+  endif;
+  take_refresh := refresh_eligible & (refresh_urgent | !(any_of(class_expired) | any_of(class_hit)));
+
+  -- break ties by weight credit, then round robin
+  for s: slot_t do
+    with_credit[s] := selected[s] & has_weight_credit[s];
+  endfor;
+  if any_of(with_credit) then candidates := with_credit; else candidates := selected; endif;
+  for s: slot_t do
+    ahead[s] := candidates[s] & round_robin[s];
+  endfor;
+  if any_of(ahead) then search := ahead; else search := candidates; endif;
+  found := false;
+  for s: slot_t do
+    chosen[s] := search[s] & !found & !take_refresh;
+    found := found | search[s];
+  endfor;
+  reload_credit := !take_refresh & any_of(selected) & !any_of(with_credit);
+
+  -- decode the pick
+  undefine c;
+  c.command := NOP;
+  picked_read := false;
+  picked_write := false;
+  picked_activate := false;
+  for s: slot_t do
+    pick_column[s] := chosen[s] & slot[s].hit;
+    pick_activate[s] := chosen[s] & closed[s];
+    pick_precharge[s] := chosen[s] & slot[s].conflict;
+    if chosen[s] then
+      c.bank := slot[s].bank;
+      c.row := slot[s].row;
+      if pick_column[s] then
+        if slot[s].write then
+          c.command := WR;
+          picked_write := true;
+        else
+          c.command := RD;
+          picked_read := true;
+        endif;
+      elsif pick_activate[s] then
+        c.command := ACT;
+        picked_activate := true;
+      else
+        c.command := PRE;
+      endif;
+    endif;
+  endfor;
+  picked_precharge_all := take_refresh & !refresh_command;
+  picked_refresh := take_refresh & refresh_command;
+  picked_any := any_of(chosen) | take_refresh;
+  if picked_precharge_all then
+    c.command := PREAB;
+  elsif picked_refresh then
+    c.command := REF;
+  endif;
+
+  -- the open row of a bank changes only without an eligible page hit or on expiry
+  if c.command = PRE then
+    assert forall s: slot_t do
+             (chosen[s] & !slot[s].expired) ->
+               !(exists k: slot_t do k != s & hit_eligible[k] & slot[k].bank = slot[s].bank end)
+           end
+      "row closed under an eligible page hit";
+  elsif c.command = PREAB then
+    assert refresh_urgent | !any_hit "banks closed under an eligible page hit";
+  endif;
+
   monitor(c);
 
-  -- apply the pick to the open rows and hit bits
-  if p != NONE & p != SLOTS then
-    switch c.command
-    case RD, WR:
-      free_slot(p);
-    case ACT:
-      open_row[c.bank] := c.row;
-      for j: slot_t do
-        if slot[j].valid then
-          if j = p then
-            slot[j].need := COLUMN;
-          elsif same_bank[p][j] then
-            if same_row[p][j] then
-              slot[j].need := COLUMN;
-            else
-              slot[j].need := PRECHARGE;
-            endif;
-          endif;
+  -- apply the pick to every slot, a loading one through its fresh matrix row
+  for s: slot_t do
+    activate_touch := false;
+    activate_row := false;
+    touch_precharge[s] := picked_precharge_all;
+    touch_column[s] := false;
+    next_hit[s] := false;
+    next_conflict[s] := false;
+    if slot[s].full then
+      for k: slot_t do
+        if chosen[k] then
+          activate_touch := activate_touch | (pick_activate[k] & matrix_bank(s, k));
+          activate_row := activate_row | (pick_activate[k] & matrix_bank(s, k) & matrix_row(s, k));
+          touch_precharge[s] := touch_precharge[s] | (pick_precharge[k] & matrix_bank(s, k));
+          touch_column[s] := touch_column[s] | (pick_column[k] & matrix_bank(s, k));
         endif;
       endfor;
-    case PRE:
-      open_row[c.bank] := CLOSED;
-      for j: slot_t do
-        if slot[j].valid then
-          if j = p | same_bank[p][j] then
-            slot[j].need := ACTIVATE;
-          endif;
-        endif;
-      endfor;
-    endswitch;
-  endif;
-
-  if c.command = PREAB then
-    for b: bank_t do
-      open_row[b] := CLOSED;
-    endfor;
-    for j: slot_t do
-      if slot[j].valid then
-        slot[j].need := ACTIVATE;
+      if slot[s].loading then
+        base_hit := bank_open[slot[s].bank] & open_row[slot[s].bank] = slot[s].row;
+        base_conflict := bank_open[slot[s].bank] & open_row[slot[s].bank] != slot[s].row;
+      else
+        base_hit := slot[s].hit;
+        base_conflict := slot[s].conflict;
       endif;
-    endfor;
+      if touch_precharge[s] then
+        next_hit[s] := false;
+        next_conflict[s] := false;
+      elsif activate_touch then
+        next_hit[s] := activate_row;
+        next_conflict[s] := !activate_row;
+      else
+        next_hit[s] := base_hit;
+        next_conflict[s] := base_conflict;
+      endif;
+    endif;
+  endfor;
+
+  -- readiness for the next pick, masked by this pick and the command stage
+  for s: slot_t do
+    next_column_ready[s] := false;
+    next_precharge_ready[s] := false;
+    next_activate_ready[s] := false;
+    if slot[s].full then
+      stage_bank := (stage.command = RD | stage.command = WR | stage.command = ACT | stage.command = PRE)
+                    & stage.bank = slot[s].bank;
+      if slot[s].write then
+        opposite := picked_read;
+        stage_opposite := stage.command = RD;
+        next_column_ready[s] := write_ok(slot[s].bank);
+      else
+        opposite := picked_write;
+        stage_opposite := stage.command = WR;
+        next_column_ready[s] := read_ok(slot[s].bank);
+      endif;
+      next_column_ready[s] := next_column_ready[s] & !opposite & !stage_opposite
+                              & !(stage.command = ACT & stage_bank);
+      next_precharge_ready[s] := precharge_wait[slot[s].bank] = 0 & !touch_column[s]
+                                 & !((stage.command = RD | stage.command = WR | stage.command = ACT) & stage_bank);
+      next_activate_ready[s] := activate_ok(slot[s].bank) & !touch_precharge[s] & !picked_refresh
+                                & stage.command != ACT & !(stage.command = PRE & stage_bank)
+                                & stage.command != PREAB & stage.command != REF;
+    endif;
+  endfor;
+
+  if refresh_command then
+    next_refresh_ready := refresh_ok();
+  else
+    next_refresh_ready := precharge_all_ok();
+  endif;
+  next_refresh_ready := next_refresh_ready & !picked_any & stage.command = NOP;
+
+  next_ports_on := init_done & !refresh_expired & !picked_activate & !picked_precharge_all
+                   & !(refresh_started & !picked_refresh);
+
+  -- loop state
+  refresh_ready := next_refresh_ready;
+  bus_hold := picked_activate;
+  ports_on := next_ports_on;
+  if picked_precharge_all then
+    refresh_started := true;
+  elsif picked_refresh then
+    refresh_started := false;
   endif;
 
-  -- count the lockouts and credit inside the loop
-  if ccd_short > 0 then ccd_short := ccd_short - 1; endif;
-  for g: group_t do
-    if ccd_long[g] > 0 then ccd_long[g] := ccd_long[g] - 1; endif;
+  for b: bank_t do
+    if c.command = ACT & c.bank = b then
+      bank_open[b] := true;
+      open_row[b] := c.row;
+    elsif (c.command = PRE & c.bank = b) | picked_precharge_all then
+      bank_open[b] := false;
+      undefine open_row[b];
+    endif;
   endfor;
-  if c.command = RD | c.command = WR then
-    ccd_short := T_CCD_S - 1;
-    ccd_long[group_of(c.bank)] := T_CCD_L - 1;
+
+  -- column lockouts
+  if picked_read | picked_write then
+    ccd_short := CCD_SHORT_LOAD;
+    ccd_short_free := false;
+  elsif ccd_short != 0 then
+    ccd_short_free := ccd_short = 1;
+    ccd_short := ccd_short - 1;
   endif;
-  if credit_return[0] then
-    credit := credit + 1;
-  endif;
+  for g: group_t do
+    if (picked_read | picked_write) & group_of(c.bank) = g then
+      ccd_long[g] := CCD_LONG_LOAD;
+      group_free[g] := false;
+    elsif ccd_long[g] != 0 then
+      group_free[g] := ccd_long[g] = 1;
+      ccd_long[g] := ccd_long[g] - 1;
+    endif;
+  endfor;
+
+  -- return-buffer credit, freed a fixed delay after its read
+  returned := credit_return[0];
   for k := 0 to CREDIT_DELAY - 2 do
     credit_return[k] := credit_return[k + 1];
   endfor;
-  credit_return[CREDIT_DELAY - 1] := false;
-  if c.command = RD then
-    credit := credit - 1;
-    credit_return[CREDIT_DELAY - 1] := true;
+  credit_return[CREDIT_DELAY - 1] := picked_read;
+  credit_sum := credit;
+  if returned then
+    credit_sum := credit + 1;
   endif;
-  if p != NONE then
-    round_robin := (p + 1) % (SLOTS + 1);
-  endif;
-
-  -- register ready bits of waiting slots
-  for j: slot_t do
-    if slot[j].valid then
-      slot[j].ready := timers_ready(slot[j].need, slot[j].kind, slot[j].bank)
-                       & !blocks(stage, slot[j].need, slot[j].kind, slot[j].bank)
-                       & !blocks(c, slot[j].need, slot[j].kind, slot[j].bank);
-      if slot[j].age < WAIT_CAP then
-        slot[j].age := slot[j].age + 1;
-      endif;
-    endif;
-  endfor;
-
-  -- capture new heads
-  for i: slot_t do
-    loading[i] := load[i] != 0;
-    if loading[i] then
-      lb := ((load[i] - 1) / 2) % BANKS;
-      lr := (load[i] - 1) % ROWS;
-      undefine slot[i];
-      slot[i].valid := true;
-      if (load[i] - 1) / 4 = 0 then
-        slot[i].kind := READ;
-      else
-        slot[i].kind := WRITE;
-      endif;
-      slot[i].bank := lb;
-      slot[i].row := lr;
-      slot[i].age := 0;
-    endif;
-  endfor;
-
-  for i: slot_t do
-    if loading[i] then
-      for j: slot_t do
-        if j != i & slot[j].valid then
-          same_bank[i][j] := slot[i].bank = slot[j].bank;
-          same_row[i][j] := slot[i].row = slot[j].row;
-          same_bank[j][i] := same_bank[i][j];
-          same_row[j][i] := same_row[i][j];
-        endif;
-      endfor;
-    endif;
-  endfor;
-
-  -- take this pick's effect on the bank from the new matrix row
-  for i: slot_t do
-    if loading[i] then
-      lb := slot[i].bank;
-      lr := slot[i].row;
-      slot[i].need := need_from_open(registered_open[lb], lr);
-      if c.command = PREAB then
-        slot[i].need := ACTIVATE;
-      elsif c.command = ACT & p != i then
-        if same_bank[i][p] then
-          if same_row[i][p] then
-            slot[i].need := COLUMN;
-          else
-            slot[i].need := PRECHARGE;
-          endif;
-        endif;
-      elsif c.command = PRE & p != i then
-        if same_bank[i][p] then
-          slot[i].need := ACTIVATE;
-        endif;
-      endif;
-      slot[i].ready := timers_ready(slot[i].need, slot[i].kind, lb)
-                       & !blocks(stage, slot[i].need, slot[i].kind, lb)
-                       & !blocks(c, slot[i].need, slot[i].kind, lb);
-    endif;
-  endfor;
-
-  -- refresh requester
-  if c.command = REF then
-    refresh := REF_IDLE;
-    undefine refresh_age;
-  elsif c.command = PREAB then
-    refresh := REF_WANT_REF;
-  endif;
-  if c.command = REF then
-    refresh_interval := 0;
-  elsif refresh_interval < T_REFI then
-    refresh_interval := refresh_interval + 1;
-  endif;
-  if refresh != REF_IDLE then
-    if refresh_age < REF_CAP then
-      refresh_age := refresh_age + 1;
-    endif;
-  elsif tick then
-    refresh := REF_WANT_PREAB;
-    refresh_age := 0;
-  endif;
-  if refresh = REF_IDLE then
-    refresh_ready := false;
+  if picked_read then
+    credit_left := credit_sum > 1;
+    credit := credit_sum - 1;
   else
-    refresh_ready := refresh_timers_ready(refresh)
-                     & !refresh_blocked_by(stage, refresh)
-                     & !refresh_blocked_by(c, refresh);
+    credit_left := credit_sum != 0;
+    credit := credit_sum;
   endif;
 
-  -- command stage loads the timers
+  -- weight credits with every weight at 1, reloaded when no candidate has any left
+  for s: slot_t do
+    if reload_credit then
+      has_weight_credit[s] := !pick_column[s];
+    elsif pick_column[s] then
+      has_weight_credit[s] := false;
+    endif;
+  endfor;
+
+  -- round robin starts after the chosen slot
+  if any_of(chosen) then
+    found := false;
+    for s: slot_t do
+      round_robin[s] := found;
+      found := found | chosen[s];
+    endfor;
+  endif;
+
+  -- slots, ages and the registered pair
+  for s: slot_t do
+    next_full[s] := slot[s].full & !pick_column[s];
+  endfor;
+
+  if slot[0].full & slot[1].full then
+    pair_bank := slot[0].bank = slot[1].bank;
+    pair_row := slot[0].row = slot[1].row;
+  else
+    undefine pair_bank;
+    undefine pair_row;
+  endif;
+
+  for s: slot_t do
+    freed[s] := slot[s].full & !next_full[s];
+    if !next_full[s] then
+      undefine slot[s];
+      slot[s].full := false;
+      slot[s].loading := false;
+    else
+      slot[s].expired := active[s] & slot[s].age >= AGE_LIMIT;
+      if slot[s].write then
+        -- The move of a write burst starts within MOVE_LIMIT cycles of its head.
+        slot[s].write_ready := slot[s].write_ready | slot[s].age >= MOVE_LIMIT;
+      endif;
+      if active[s] & slot[s].age < AGE_LIMIT then
+        slot[s].age := slot[s].age + 1;
+      endif;
+      slot[s].loading := false;
+      slot[s].hit := next_hit[s];
+      slot[s].conflict := next_conflict[s];
+
+      -- keep only the ready bit that the next pick reads
+      undefine slot[s].column_ready;
+      undefine slot[s].precharge_ready;
+      undefine slot[s].activate_ready;
+      if next_hit[s] then
+        slot[s].column_ready := next_column_ready[s];
+      elsif next_conflict[s] then
+        slot[s].precharge_ready := next_precharge_ready[s];
+      else
+        slot[s].activate_ready := next_activate_ready[s];
+      endif;
+    endif;
+  endfor;
+
+  -- measure the wait of the watched head
+  if watch != NONE then
+    if !next_full[watch] then
+      watch := NONE;
+      undefine watch_wait;
+    elsif watch_wait < WAIT_CAP then
+      watch_wait := watch_wait + 1;
+    endif;
+  endif;
+
+  -- command stage feeds the command generator
   old_stage := stage;
   stage := c;
-  load_timers(old_stage);
+  command_generator(old_stage, tick);
   monitor_tick();
+
+  -- measure the refresh deadline, which is the next tick of the interval
+  if refresh_debt() < REF_POSTPONE then
+    undefine limit_wait;
+  elsif tick then
+    limit_wait := 1;
+  elsif limit_wait < T_REFI then
+    limit_wait := limit_wait + 1;
+  endif;
+end;
+
+-- Inputs of one slot, taken after the pick, which does not read them
+
+procedure slot_inputs(s: slot_t; x: input_t; watched: boolean);
+var address: address_t;
+begin
+  if x != 0 & x != MOVE then
+    address := (x - 1) % ADDRESSES;
+    slot[s].full := true;
+    slot[s].loading := true;
+    slot[s].write := x > ADDRESSES;
+    slot[s].bank := address / 2;
+    slot[s].row := address % 2;
+    slot[s].age := 0;
+    slot[s].expired := false;
+    if slot[s].write then
+      slot[s].write_ready := x > 2 * ADDRESSES;
+    endif;
+  elsif x = MOVE then
+    slot[s].write_ready := true;
+  endif;
+  if watched then
+    watch := s;
+    watch_wait := 0;
+  endif;
 end;
 
 startstate
 begin
+  -- steady state with every bank precharged and one refresh owed
   for s: slot_t do
-    free_slot(s);
+    undefine slot[s];
+    slot[s].full := false;
+    slot[s].loading := false;
+    has_weight_credit[s] := false;
+    round_robin[s] := true;
   endfor;
+  undefine pair_bank;
+  undefine pair_row;
   for b: bank_t do
-    open_row[b] := CLOSED;
+    bank_open[b] := false;
+    undefine open_row[b];
     column_wait[b] := 0;
     activate_wait[b] := 0;
     precharge_wait[b] := 0;
     dram_open[b] := CLOSED;
-    since_act[b] := T_RAS;
-    since_pre[b] := T_RP;
+    since_act[b] := RAS_GAP;
+    since_pre[b] := T_RPPB;
     since_rd[b] := T_RTP;
-    since_wr[b] := T_WR;
+    since_wr[b] := WR_GAP;
   endfor;
   for g: group_t do
     ccd_long[g] := 0;
+    group_free[g] := true;
+    wtr_wait[g] := 0;
     since_group_column[g] := T_CCD_L;
+    since_group_wr[g] := WTR_LONG_GAP;
   endfor;
-  round_robin := 0;
   ccd_short := 0;
+  ccd_short_free := true;
   credit := CREDITS;
-  for k := 0 to CREDIT_DELAY - 1 do
-    credit_return[k] := false;
-  endfor;
-  refresh := REF_IDLE;
+  credit_left := true;
   refresh_ready := false;
-  undefine refresh_age;
-  refresh_interval := T_REFI;
+  refresh_started := false;
+  bus_hold := false;
+  ports_on := true;
   undefine stage;
   stage.command := NOP;
   rrd_wait := 0;
-  wtr_wait := 0;
-  rtw_wait := 0;
   rpab_wait := 0;
+  rfc_wait := 0;
+  rtw_wait := 0;
+  owed := 1;
+  ticks_left := TICKS;
+  undefine limit_wait;
+  refresh_owed := true;
+  refresh_expired := 1 >= REF_POSTPONE;
+  init_done := true;
+  step := SLOTS;
+  undefine freed;
+  watch := NONE;
+  undefine watch_wait;
+  for k := 0 to CREDIT_DELAY - 1 do
+    credit_return[k] := false;
+  endfor;
   since_column := T_CCD_S;
   since_any_act := T_RRD;
   since_any_rd := T_RTW;
-  since_any_wr := T_WTR;
-  since_ref := T_RFC;
+  since_preab := T_RPAB;
+  since_ref := T_RFCAB;
+  after_act := false;
   for k := 0 to BUS_SPAN - 1 do
     data_bus[k] := false;
   endfor;
 end;
 
--- Inputs of a cycle: a new head for each empty slot, and the refresh interval
-ruleset l0: load_t; l1: load_t; tick: boolean do
-  rule "cycle"
-    (l0 = 0 | !slot[0].valid) & (l1 = 0 | !slot[1].valid)
-    & (!tick | (refresh = REF_IDLE & refresh_interval = T_REFI))
+-- A refresh interval can end in any cycle, at most TICKS times in a run.
+ruleset tick: boolean do
+  rule "pick"
+    step = SLOTS & (!tick | ticks_left != 0)
   ==>
-  var load: array[slot_t] of load_t;
   begin
-    load[0] := l0;
-    load[1] := l1;
-    cycle(load, tick);
+    pick_cycle(tick);
+    if tick then
+      ticks_left := ticks_left - 1;
+    endif;
+    step := 0;
+  end;
+end;
+
+-- Inputs: a head captured into a slot that was empty at the start of the cycle, with
+-- or without its write move under way, or a write move that starts, and the head to
+-- watch.
+ruleset s: slot_t; x: input_t; w: boolean do
+  rule "slot inputs"
+    step = s
+    & (x = 0 | (x = MOVE & slot[s].full & slot[s].write & !slot[s].write_ready)
+       | (x != MOVE & !slot[s].full & !freed[s]))
+    & (!w | (x != 0 & x != MOVE & watch = NONE))
+  ==>
+  begin
+    slot_inputs(s, x, w);
+    if s = SLOTS - 1 then
+      step := SLOTS;
+      undefine freed;
+    else
+      step := s + 1;
+    endif;
   end;
 end;
 
 invariant "hit bits follow the open rows"
-  forall s: slot_t do
-    slot[s].valid -> slot[s].need = need_from_open(open_row[slot[s].bank], slot[s].row)
-  end;
+  step = SLOTS ->
+  (forall s: slot_t do
+    live(s) ->
+      (slot[s].hit = (bank_open[slot[s].bank] & open_row[slot[s].bank] = slot[s].row)
+       & slot[s].conflict = (bank_open[slot[s].bank] & open_row[slot[s].bank] != slot[s].row))
+  end);
 
 invariant "open rows agree with the DRAM"
-  forall b: bank_t do
-    open_row[b] = dram_open[b]
-  end;
+  step = SLOTS ->
+  (forall b: bank_t do
+    (bank_open[b] -> dram_open[b] = open_row[b]) & (!bank_open[b] -> dram_open[b] = CLOSED)
+  end);
 
-invariant "matrix agrees with the slots"
-  forall i: slot_t do
-    forall j: slot_t do
-      (i != j & slot[i].valid & slot[j].valid) ->
-        (same_bank[i][j] = (slot[i].bank = slot[j].bank) & same_row[i][j] = (slot[i].row = slot[j].row))
-    end
-  end;
+invariant "registered pair agrees with the slots"
+  step = SLOTS ->
+  ((live(0) & live(1)) ->
+    (pair_bank = (slot[0].bank = slot[1].bank) & pair_row = (slot[0].row = slot[1].row)));
 
 invariant "every head is picked within its wait bound"
-  forall s: slot_t do
-    slot[s].valid -> slot[s].age < WAIT_CAP
-  end;
+  step = SLOTS ->
+  (watch != NONE -> watch_wait < WAIT_CAP);
 
-invariant "refresh issues within its bound"
-  refresh != REF_IDLE -> refresh_age < REF_CAP;
+invariant "refresh issues before the interval after its limit ends"
+  step = SLOTS ->
+  (refresh_debt() = REF_POSTPONE -> limit_wait < T_REFI);
 
 invariant "return-buffer credit is conserved"
-  credit + outstanding_reads() = CREDITS;
+  step = SLOTS ->
+  (credit + outstanding_reads() = CREDITS);
 
 -- collisions the run must reach
 cover "a head loads in the cycle of an activate to its bank"
+  step = SLOTS &
   exists s: slot_t do
-    slot[s].valid & slot[s].age = 0 & stage.command = ACT & stage.bank = slot[s].bank
+    slot[s].loading & stage.command = ACT & stage.bank = slot[s].bank
   end;
 
 cover "a head loads in the cycle of a precharge to its bank"
+  step = SLOTS &
   exists s: slot_t do
-    slot[s].valid & slot[s].age = 0 & stage.command = PRE & stage.bank = slot[s].bank
+    slot[s].loading & stage.command = PRE & stage.bank = slot[s].bank
   end;
 
 cover "two heads load in one cycle"
-  slot[0].valid & slot[1].valid & slot[0].age = 0 & slot[1].age = 0;
+  step = SLOTS &
+  slot[0].loading & slot[1].loading;
 
 cover "an expired head waits beside a page hit to its bank"
+  step = SLOTS &
   exists s: slot_t do
-    exists j: slot_t do
-      s != j & slot[s].valid & slot[j].valid & slot[s].age >= AGE_LIMIT
-      & slot[s].need = PRECHARGE & slot[j].need = COLUMN & slot[s].bank = slot[j].bank
+    exists k: slot_t do
+      s != k & live(s) & live(k) & slot[s].expired & slot[s].conflict & slot[k].hit
+      & slot[s].bank = slot[k].bank
     end
   end;
 
-cover "a read hit waits for return-buffer credit"
-  credit = 0 & exists s: slot_t do
-    slot[s].valid & slot[s].kind = READ & slot[s].need = COLUMN & slot[s].ready
+cover "a precharge is ready beside a read hit without credit"
+  step = SLOTS &
+  !credit_left & ports_on
+  & exists s: slot_t do
+    exists k: slot_t do
+      s != k & live(s) & live(k) & slot[s].conflict & slot[s].precharge_ready
+      & slot[k].hit & !slot[k].write & slot[s].bank = slot[k].bank
+    end
   end;
 
+cover "a write hit waits for its move"
+  step = SLOTS &
+  exists s: slot_t do
+    live(s) & slot[s].write & slot[s].hit & !slot[s].write_ready
+  end;
+
+cover "refresh is ready with every bank already closed"
+  step = SLOTS &
+  init_done & refresh_owed & refresh_ready & !refresh_started
+  & forall b: bank_t do !bank_open[b] end;
+
 cover "refresh expires"
-  refresh != REF_IDLE & refresh_age >= REF_LIMIT;
+  step = SLOTS &
+  refresh_expired & owed = REF_POSTPONE;
