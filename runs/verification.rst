@@ -202,7 +202,7 @@ Scan shift simulation
 ``make scan-sim-port`` and ``make scan-sim-top`` shift a pattern through every
 chain of one level in Icarus, on that level's final netlist. The top's run reads
 ``build/smc_top/9_final.v`` together with ``build/smc_port/9_final.v`` for its
-eight partitions. The chain lengths come from the flow's ``5_scan_chains.txt`` of
+eight partitions. The chain lengths come from the flow's ``6_scan_chains.txt`` of
 each level, and chain 4 + 4n + k of the top takes the length of chain k of the
 partition. You can point a run at another netlist or chain file with
 ``SCAN_PORT_NETLIST``, ``SCAN_PORT_CHAINS``, ``SCAN_TOP_NETLIST`` and
@@ -262,17 +262,22 @@ but at the right length still passes. Capture is not simulated.
      - Lengths
      - Result
      - Run time
-   * - ``smc_port`` stitched, before the clock tree (``5_scan.v``)
+   * - ``smc_port`` stitched at placement (``5_scan.v`` of an earlier flow)
      - 4
      - 1,264, 1,265, 191, 192
      - SCAN PASS
      - 21 s
-   * - ``smc_port`` after clock tree synthesis (netlist written from
-       ``6_cts.odb``)
+   * - ``smc_port`` stitched on the built clock trees (``6_scan.v``)
      - 4
      - 1,264, 1,265, 191, 192
      - SCAN PASS
-     - 23 s
+     - 17 s
+   * - ``smc_port`` after timing repair and shift hold repair (netlist written
+       from ``6_hold.odb``)
+     - 4
+     - 1,264, 1,265, 191, 192
+     - SCAN PASS
+     - 18 s
    * - ``smc_top`` placed and stitched outside the flow, with the partition's
        ``5_scan.v``
      - 36
@@ -285,7 +290,7 @@ but at the right length still passes. Capture is not simulated.
      - not run yet
      - 
 
-The third row is a trial of the top's bench only. Before the flow stitched the
+The fourth row is a trial of the top's bench only. Before the flow stitched the
 top, its placed netlist was given scan flops and four chains by a throwaway
 script, and the bench was run on that copy.
 
