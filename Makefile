@@ -3,11 +3,14 @@
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci bench latency xcheck model signoff-fast early clean
+.PHONY: all ci bench latency xcheck model signoff-fast early views signoff clean
 
-all: top-place
+all: views
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/checks.mk
+include tests/scan/scan.mk
 
 # testbench runs of the project's own scripts
 bench:
@@ -26,15 +29,49 @@ model:
 
 # sign-off of the sources at both levels
 signoff-fast:
-	signoff run signoff/smc_port.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/smc_port.fast
-	signoff run signoff/smc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/smc_top.fast
+	signoff run signoff/smc_port.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/smc_port.fast
+	signoff run signoff/smc_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/smc_top.fast
 
 # constraints and taps before routing; the top is judged on its netlist
 early: port-place port-abstract top-synth
 	signoff run signoff/smc_port.toml -j $(THREADS) --early build/smc_port/4_place.odb
 	signoff run signoff/smc_top.toml -j $(THREADS) --early build/smc_top/1_synth.v
 
+# CI stops at placement, so the partition views come from the placed database.
+ci: ABSTRACT_STAGE = 4_place
 ci: signoff-fast latency xcheck port-place check-floorplan early
+
+# hand-off views of both levels
+VIEWS := build/views
+views: port-gds port-abstract top-gds
+	@mkdir -p $(VIEWS)
+	cp $(PORT_DIR)/9_final.gds $(VIEWS)/smc_port.gds
+	cp $(PORT_DIR)/smc_port.lef $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_tt.lib $(PORT_DIR)/smc_port_ff.lib $(VIEWS)/
+	cp $(PORT_DIR)/9_final.v $(VIEWS)/smc_port.v
+	cp $(PORT_DIR)/9_final.spef $(VIEWS)/smc_port.spef
+	cp $(PORT_DIR)/9_final.pins $(VIEWS)/smc_port.pins
+	cp constraints/smc_port/func.sdc $(VIEWS)/smc_port_func.sdc
+	cp constraints/smc_port/shift.sdc $(VIEWS)/smc_port_shift.sdc
+	cp $(TOP_DIR)/9_final.gds $(VIEWS)/smc_top.gds
+	cp $(TOP_DIR)/9_final.lef $(VIEWS)/smc_top.lef
+	cp $(TOP_DIR)/9_final.v $(VIEWS)/smc_top.v
+	cp $(TOP_DIR)/9_final.spef $(VIEWS)/smc_top.spef
+	cp $(TOP_DIR)/9_final.pins $(VIEWS)/smc_top.pins
+	cp constraints/smc_top/func.sdc $(VIEWS)/smc_top_func.sdc
+	cp constraints/smc_top/shift.sdc $(VIEWS)/smc_top_shift.sdc
+
+# The whole sign-off of both levels and the project's own checks. Every part
+# runs, and the target fails at the end if any part failed.
+signoff: views
+	@status=0; \
+	signoff run signoff/smc_port.toml -j $(THREADS) > build/signoff_smc_port.log 2>&1 || status=1; \
+	tail -1 build/signoff_smc_port.log; \
+	signoff run signoff/smc_top.toml -j $(THREADS) > build/signoff_smc_top.log 2>&1 || status=1; \
+	tail -1 build/signoff_smc_top.log; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-sim-port scan-sim-top || status=1; \
+	$(MAKE) latency xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/smc_port build/smc_top build/signoff build/tb build/model

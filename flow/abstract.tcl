@@ -2,8 +2,10 @@
 source flow/common/views.tcl
 set design $::env(DESIGN)
 set out $::env(STAGE_DIR)
-read_db $out/4_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $out/$stage.odb
 source $platform/setRC.tcl
+set routed [expr {$stage eq "9_final"}]
 
 # Read the constraints without the boundary driver, which write_timing_model
 # would add to every arc, and without derates, which the top applies once.
@@ -16,27 +18,38 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $model_sdc
+# A routed partition is timed with its trees and extracted parasitics.
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $out/5_abstract_[string tolower $corner].sdc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out/9_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # timing view of this corner
 set view $out/${design}_[string tolower $corner].lib
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $view
 
-# Drop the clock tree paths from the view. Before the tree is built they are the
-# delay of one unbuffered net to every sink (2.5 to 4 ns), which the top would
-# take as insertion delay, while the checks and output arcs count from ideal clocks.
-set channel [open $view]
-set text [read $channel]
-close $channel
-set dropped [regsub -all {\n\s*timing\(\) \{[^{}]*_clock_tree_path;[^{}]*(?:\{[^{}]*\}[^{}]*)*\}} $text {} text]
-if {[string match *_clock_tree_path* $text]} {
-  error "clock tree paths left in $view"
+# Drop the clock tree paths from a view of the placed partition. Before the
+# tree is built they are the delay of one unbuffered net to every sink (2.5 to
+# 4 ns), which the top would take as insertion delay, while the checks and
+# output arcs count from ideal clocks.
+if {!$routed} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set dropped [regsub -all {\n\s*timing\(\) \{[^{}]*_clock_tree_path;[^{}]*(?:\{[^{}]*\}[^{}]*)*\}} $text {} text]
+  if {[string match *_clock_tree_path* $text]} {
+    error "clock tree paths left in $view"
+  }
+  set channel [open $view w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "Dropped $dropped clock tree paths from $view"
 }
-set channel [open $view w]
-puts -nonewline $channel $text
-close $channel
-puts "Dropped $dropped clock tree paths from $view"
 
 # The abstract blocks every layer that the partition routes on.
 if {$corner eq "SS"} {

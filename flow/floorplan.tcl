@@ -23,6 +23,35 @@ suppress_message PPL 70
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# Swap every flop for its scan twin before the outline is sized. The scan input
+# of each flop takes its own output until the chains are stitched on the placed
+# design, and the enable is the scan_en port's net.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_R]
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $pins {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SI] connect [dict get $pins QN]
+  incr swapped
+}
+puts "Scan: $swapped flops swapped for SDFH cells"
+
 # placed area of the netlist, cells apart from blocks
 set cell_area 0.0
 set block_area 0.0
@@ -88,13 +117,15 @@ set placed_share [expr {100.0 * ($cell_area + $block_area) / ($core_width * $cor
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height $placed_share]
 
-# Place a block with its lower left corner at x y in orientation, fixed.
+# Place a block near x y in orientation, fixed. place_macro moves it by less
+# than a track so that its pins lie on the routing tracks, mirrored or not.
 proc place_block {inst x y orient} {
   global dbu
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts [format "Placed %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "Placed %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $orient]
 }
 
 # Find the macros of one master, ordered by instance name.
@@ -192,8 +223,8 @@ if {$design eq "smc_port"} {
     place_block $inst $core_left [expr {$write_bottom + $step * ($write_height + $gap)}] MY
   }
 
-  # Place core-side pins north, memory-side pins south and scan pins west beside
-  # the write FIFO macros.
+  # Place core-side pins north, memory-side pins south and scan pins west just
+  # north of the write FIFO macros, whose obstruction would block their nets.
   place_edge_pins [core_group_pins "" core_] north M5 0.5 [expr {$die_width - 0.5}]
   set request_pins [list mem_req_valid mem_req_ready mem_req_write {*}[bits mem_req_addr 26] mc_clk mc_rst_n \
     mem_flush_req mem_flush_ack mem_drop]
@@ -201,7 +232,8 @@ if {$design eq "smc_port"} {
     $request_pins [list mem_rd_valid] [bits mem_rd_data 128]]
   place_edge_pins $memory_pins south M5 0.5 [expr {$die_width - 0.5}]
   set scan_pins [concat [list scan_clk scan_mode scan_en] [bits scan_in 4] [bits scan_out 4]]
-  place_edge_pins $scan_pins west M4 $write_bottom [expr {$write_bottom + 2 * $write_height + $gap}]
+  set write_top [expr {$write_bottom + 2 * $write_height + $gap}]
+  place_edge_pins $scan_pins west M4 [expr {$write_top + 2.0}] [expr {$write_top + 12.0}]
 } else {
   set array_left [snap [expr {($die_width - $array_width) / 2.0}] $site_width]
   set south_row [expr {$margin + [snap [expr {$south_band - $margin}] $row_height]}]

@@ -10,26 +10,45 @@ proc worst_slack {} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
-# Give the combinational cells of one threshold flavour, taps apart.
-proc logic_cells {flavour} {
-  set cells {}
-  foreach cell [get_lib_cells *_ASAP7_75t_$flavour] {
-    if {![regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL)} [get_name $cell]]} {
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
-# Keep flops, clock gates and latches on RVT, and leave out the cells that the
-# kit bars for congestion and DFFHQx4, which has no scan twin.
-set_dont_use [get_lib_cells {*x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQ* SDF* ICG*_L ICG*_SL DFF*_L DFF*_SL DHL*_L DHL*_SL DLL*_L DLL*_SL}]
+source flow/common/dont_use.tcl
 
 # Keep RVT logic for the clock trees to come, so that repair buffers and resized
 # logic stay on LVT, and hold SLVT back until LVT has been tried.
 set_dont_use [logic_cells R]
 set slvt_logic [logic_cells SL]
 set_dont_use $slvt_logic
+
+# Stand each clock mux beside its clock pin and keep placement and repair off
+# the clock entry. Timing-driven placement otherwise buffers the long net from
+# the pin and clones the mux, and the tree builder later puts back such cells
+# when they are taken out. The tree stage clears the marks.
+set core [$block getCoreArea]
+foreach port {core_clk mc_clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set mux {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend mux [$iterm getInst]
+    }
+  }
+  if {[llength $mux] != 1} {
+    error "Clock: $port drives [llength $mux] cells, not one clock mux"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / 54 * 54}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / 270 * 270}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus FIRM
+  $mux setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  [[$mux findITerm Y] getNet] setDoNotTouch 1
+  puts "Clock: [$mux getName] on $port stands beside its pin"
+}
 
 # remove the buffers of synthesis and buffer the ports
 remove_buffers

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/smc_port/1_synth.v"
-odb = "build/smc_port/6_final.odb"
-gds = "build/smc_port/6_final.gds"
+odb = "build/smc_port/9_final.odb"
+gds = "build/smc_port/9_final.gds"
 
 [[mode]]
 name = "func"

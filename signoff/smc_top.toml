@@ -4,8 +4,8 @@ patience = 8
 
 [files]
 synth = "build/smc_top/1_synth.v"
-odb = "build/smc_top/6_final.odb"
-gds = "build/smc_top/6_final.gds"
+odb = "build/smc_top/9_final.odb"
+gds = "build/smc_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +18,7 @@ sdc = ["constraints/smc_top/shift.sdc"]
 [[macro]]
 name = "smc_port"
 lef = "build/smc_port/smc_port.lef"
-gds = "build/smc_port/6_final.gds"
+gds = "build/smc_port/9_final.gds"
 lib = { slow = "build/smc_port/smc_port_ss.lib", typical = "build/smc_port/smc_port_tt.lib", fast = "build/smc_port/smc_port_ff.lib" }
 
 [[macro]]

@@ -1,0 +1,608 @@
+# Clock tree synthesis
+source flow/common/corners.tcl
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+read_db $out/4_place.odb
+read_sdc constraints/$design/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Clock nets are routed on M4 and M5 in the partition and up to M7 at the top,
+# so estimate them with the resistance of M5 rather than the platform's mean.
+set_wire_rc -clock -layer M5
+source flow/common/dont_use.tcl
+
+# Find the clock mux that placement stood beside each clock pin, clear the
+# marks that kept placement off it, and give it the strongest RVT size of its
+# kind, since it drives the root of a tree.
+set clock_roots {}
+foreach port {core_clk mc_clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set mux {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend mux [$iterm getInst]
+    }
+  }
+  if {[llength $mux] != 1} {
+    error "Clock: $port drives [llength $mux] cells, not one clock mux"
+  }
+  $mux setDoNotTouch 0
+  [$bterm getNet] setDoNotTouch 0
+  [[$mux findITerm Y] getNet] setDoNotTouch 0
+  if {[regexp {^([A-Z0-9]+)x[p0-9]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] -> kind]} {
+    set strong [[ord::get_db] findMaster ${kind}x2_ASAP7_75t_R]
+    if {$strong ne "NULL"} {
+      $mux swapMaster $strong
+    }
+  }
+  puts "Clock: [$mux getName] on $port is a [[$mux getMaster] getName]"
+  lappend clock_roots [list [$mux getName] Y $port]
+}
+
+# Detach the register files' clock pins, so that the tree builder does not
+# give them a macro tree of their own. They join their register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq {}} {
+      error "Clock: no driver on [$net getName]"
+    }
+    lappend macro_clocks [list $iterm [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock: [llength $macro_clocks] register file clock pins detached"
+
+# At the top, the partitions' mc_clk pins are taken off too. A designed trunk
+# drives them below.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "smc_port"} {
+    set iterm [$inst findITerm mc_clk]
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# Take out a buffer, joining its output net to its input net.
+proc remove_buffer {inst} {
+  global block
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+}
+
+# Build the trees on RVT buffers, one per root clock net. The root buffer is
+# strong because each tree drives one to three thousand sinks. The top's sinks
+# spread over the whole die, so its leaves take larger clusters on BUFx12f to
+# keep the tree a level shallower.
+if {$design eq "smc_top"} {
+  set clusters {-sink_clustering_size 30 -sink_clustering_max_diameter 60 -sink_clustering_buffer BUFx12f_ASAP7_75t_R}
+} else {
+  set clusters {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
+}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable {*}$clusters -repair_clock_nets
+
+# At the top, the clock pins lie at the die's edge and the mux's net runs about
+# 200 um to the middle of the die, which is too much for a small gate. Put a
+# BUFx16f beside each clock mux there to drive what the tree builder hung on
+# the mux. The tree's root is then this buffer.
+set entry_roots {}
+foreach entry [expr {$design eq "smc_top" ? $clock_roots : {}}] {
+  lassign $entry mux_name mux_pin port
+  set mux [$block findInst $mux_name]
+  set mux_net [[$mux findITerm $mux_pin] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] clkbuf_entry_$port]
+  set net [odb::dbNet_create $block clknet_entry_$port]
+  $net setSigType CLOCK
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm Y] connect $net
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend entry_roots [list clkbuf_entry_$port Y $port]
+}
+if {[llength $entry_roots]} {
+  set clock_roots $entry_roots
+}
+
+# Give the nets of a tree below a net that drive registers, through clock
+# buffers. The search starts at the clock's own driver, whose net is the
+# root of the tree once it is built. Dummy loads have no output net.
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set below [[[$iterm getInst] findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each register file clock pin on its own tree beside the nearest leaf.
+# A clock pin of the register file loads as much as fifty flops, so it gets a
+# buffer of its own, driven by the net that drives that leaf's buffer.
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set count 0
+foreach entry $macro_clocks {
+  lassign $entry iterm driver_name driver_pin
+  set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set parent $root
+  set best_distance inf
+  foreach leaf [register_leaves $root] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set parent [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "Clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] from [$parent getName]"
+  incr count
+}
+global_connect
+
+# The tree builder gives the clock gates a tree of their own, two or three
+# buffers deep, and then delays the register tree to match the gated branches
+# below it, which puts the partition's insertion delay near 430 ps. Drive the
+# clock gates from one buffer at the root instead and take the delay chain out.
+
+proc clock_gates_below {root} {
+  set gates {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set below [[[$iterm getInst] findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $iterm
+      }
+    }
+  }
+  return $gates
+}
+
+# The partition's insertion cap of 350 ps needs these changes. At the top,
+# whose cap is 600 ps, the tree builder's own balance of gated and free
+# branches is kept.
+set rebuild_gated [expr {$design eq "smc_port"}]
+set gate_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+foreach entry [expr {$rebuild_gated ? $clock_roots : {}}] {
+  lassign $entry driver_name driver_pin port
+  set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+  set gates [clock_gates_below $root]
+  if {![llength $gates]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $gates {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $gate_buffer clkbuf_gates_$port]
+  set net [odb::dbNet_create $block clknet_gates_$port]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock: [llength $gates] clock gates of $port on [$buffer getName]"
+}
+
+# The tree builder gives a gated branch of 133 flops three levels of buffers.
+# Replace each gated subtree by one level of leaf buffers, each driving a
+# cluster of at most 32 sinks that lie close together. A clock gate that
+# drives several leaves gets a stronger gate cell with the same enable setup.
+proc sinks_below {net} {
+  set sinks {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set leaf_count 0
+foreach inst [expr {$rebuild_gated ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [sinks_below $gated] sinks buffers
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && $output ne $gated} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set clusters [split_sinks $sinks 32]
+  if {[llength $clusters] > 1} {
+    $inst swapMaster $strong_gate
+  }
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_gated_$leaf_count]
+    set net [odb::dbNet_create $block clknet_gated_$leaf_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $cluster {
+      $iterm connect $net
+    }
+    incr leaf_count
+  }
+}
+puts "Clock: gated subtrees rebuilt with $leaf_count leaf buffers"
+
+# take out the balancing delay chains and the buffers left without loads
+set removed 0
+foreach inst [expr {$rebuild_gated ? [$block getInsts] : {}}] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_buffer $inst
+    incr removed
+  }
+}
+set orphans 1
+while {$orphans} {
+  set orphans 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      remove_buffer $inst
+      incr removed
+      incr orphans
+    }
+  }
+}
+puts "Clock: $removed delay and unloaded buffers removed"
+global_connect
+
+# Drive the partitions from the mc_clk port through a trunk: one buffer beside
+# the pin, one at the middle of the array and one for each column, beside the
+# two partition pins that it drives. Each partition has its own scan clock mux, so the trunk
+# starts ahead of the top's mux.
+proc place_buffer {name master x y input} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+if {[llength $partition_clocks]} {
+  foreach entry $clock_roots {
+    lassign $entry driver_name driver_pin port
+    if {$port eq "mc_clk"} {
+      set mc_root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+    }
+  }
+  set mc_port [$block findBTerm mc_clk]
+  set box [[lindex [$mc_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set entry_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set entry_y [expr {[$core yMin] + 270}]
+  set net [place_buffer clkbuf_trunk_entry BUFx16f_ASAP7_75t_R $entry_x $entry_y [$mc_port getNet]]
+
+  # Repeat the trunk every 80 um on its way to the middle of the array.
+  lassign [centre_of $partition_clocks] x y
+  set length [expr {(abs($x - $entry_x) + abs($y - $entry_y)) / 1000.0}]
+  set segments [expr {int(ceil($length / 80.0))}]
+  for {set step 1} {$step < $segments} {incr step} {
+    set net [place_buffer clkbuf_trunk_repeat_$step BUFx16f_ASAP7_75t_R \
+      [expr {$entry_x + ($x - $entry_x) * $step / $segments}] \
+      [expr {$entry_y + ($y - $entry_y) * $step / $segments}] $net]
+  }
+  set trunk [place_buffer clkbuf_trunk_mc BUFx16f_ASAP7_75t_R $x $y $net]
+  set columns [dict create]
+  foreach iterm $partition_clocks {
+    regexp {u_port([0-9]+)} [[$iterm getInst] getName] -> number
+    dict lappend columns [expr {$number / 2}] $iterm
+  }
+  dict for {column iterms} $columns {
+    lassign [centre_of $iterms] x y
+    set net [place_buffer clkbuf_column_$column BUFx16f_ASAP7_75t_R $x $y $trunk]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  puts "Clock: mc_clk trunk to [llength $partition_clocks] partitions in [dict size $columns] columns"
+}
+global_connect
+
+# Read the constraints again with the trees built, so that the port budgets
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the partitions against the top's own mc_clk sinks. A partition's
+# flops see the clock at its pin plus its own tree, whose mean the
+# partition's final stage reports. The earlier side gets a delay chain.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $partition_clocks]} {
+  set inside 0.0
+  set channel [open $::env(PORT_DIR)/9_final_clocks.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clock mc_clk .* mean_ps ([0-9.]+)} $line -> inside]} {
+      break
+    }
+  }
+  close $channel
+  if {$inside == 0.0} {
+    error "Clock: no mc_clk latency in the partition's clock report"
+  }
+  set top_sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[lmap c [get_property $pin clocks] {get_name $c}] eq "mc_clk"
+        && [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend top_sinks $pin
+    }
+  }
+  set partition_pins [lmap iterm $partition_clocks {get_pins "[[$iterm getInst] getName]/mc_clk"}]
+  set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  for {set step 0} {$step < 40} {incr step} {
+    set top_mean [mean_arrival $top_sinks]
+    set partition_mean [expr {[mean_arrival $partition_pins] + $inside}]
+    set difference [expr {$top_mean - $partition_mean}]
+    puts [format "Clock: mc_clk mean at top flops %.1f ps, at partition flops %.1f ps" $top_mean $partition_mean]
+    if {abs($difference) < 20.0 || ($step > 0 && $difference * $last_difference < 0)} {
+      break
+    }
+    set last_difference $difference
+
+    # Put one delay buffer ahead of the earlier side's first buffer.
+    if {$difference > 0} {
+      set first [$block findInst clkbuf_trunk_mc]
+    } else {
+      set first {}
+      foreach iterm [$mc_root getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_trunk_mc"} {
+          lappend first [$iterm getInst]
+        }
+      }
+    }
+    foreach inst $first {
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      lassign [$input getAvgXY] found x y
+      set buffer [odb::dbInst_create $block $delay_buffer clkbuf_balance_${step}_[$inst getName]]
+      set delayed [odb::dbNet_create $block clknet_balance_${step}_[$inst getName]]
+      $delayed setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $input connect $delayed
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+# Bring cfg_clk up to just under the top's mc_clk sinks, so that the paths
+# between the two clocks need little hold padding.
+proc clock_sinks {name} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[lmap c [get_property $pin clocks] {get_name $c}] eq $name
+        && [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+if {[llength [get_clocks -quiet cfg_clk]] && [llength [get_clocks -quiet mc_clk]]} {
+  set cfg_sinks [clock_sinks cfg_clk]
+  set mc_sinks [clock_sinks mc_clk]
+  foreach entry $clock_roots {
+    lassign $entry driver_name driver_pin port
+    if {$port eq "cfg_clk"} {
+      set cfg_root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+    }
+  }
+  set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  for {set step 0} {$step < 40} {incr step} {
+    set target [expr {[mean_arrival $mc_sinks] - 10.0}]
+    set mean [mean_arrival $cfg_sinks]
+    puts [format "Clock: cfg_clk mean %.1f ps against %.1f ps" $mean $target]
+    if {$mean > $target - 20.0} {
+      break
+    }
+    foreach iterm [$cfg_root getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      set buffer [odb::dbInst_create $block $delay_buffer clkbuf_balance_cfg_${step}_[$inst getName]]
+      set delayed [odb::dbNet_create $block clknet_balance_cfg_${step}_[$inst getName]]
+      $delayed setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $cfg_root
+      [$buffer findITerm Y] connect $delayed
+      $iterm connect $delayed
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+report_clock_skew
+report_clock_latency
+
+check_placement -verbose
+write_db $out/5_cts.odb

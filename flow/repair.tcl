@@ -1,0 +1,29 @@
+# Timing repair after the trees
+source flow/common/corners.tcl
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+read_db $out/6_scan.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/common/dont_use.tcl
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners with a small margin for routing.
+# Repair takes LVT and SLVT logic and leaves RVT to the clock trees.
+set_dont_use [logic_cells R]
+proc worst {kind} {
+  return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $kind]]]
+}
+puts "Setup before repair: WNS [worst max] ps, hold [worst min] ps"
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -setup_margin 5
+puts "Setup after repair: WNS [worst max] ps"
+repair_timing -hold -hold_margin 5 -skip_gate_cloning
+puts "Hold after repair: WNS [worst min] ps, setup [worst max] ps"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "Functional mode: setup [worst max] ps, hold [worst min] ps"
+write_db $out/6_repair.odb

@@ -1,0 +1,153 @@
+From placement to layout
+========================
+
+These runs took both levels from placement through clock tree synthesis, scan
+stitching, timing repair, global and detailed routing to GDS. Each decided a
+change to the flow or the floorplan, listed below with the tool's own lines
+and the figures before and after. Timing before extraction uses placement or
+global-route parasitics and is an estimate.
+
+Partition clock tree
+--------------------
+
+OpenROAD's tree builder gave the 20 clock gates of ``core_clk`` a tree of their
+own, three buffers deep, built three more levels below each gate and then
+delayed the register tree by five to seven buffers to match::
+
+   [INFO CTS-0011]  Clock net "core_clock" for macros has 20 sinks.
+   [INFO CTS-0033] Balancing latency for clock core_clk
+   [INFO CTS-0036]  inserted 7 delay buffers
+
+The ``core_clk`` sinks then lay at 421 to 433 ps (register tree) and 380 to 405
+ps (gated branches), over the specification's 350 ps. The register-file clock
+pins, each 25 fF, hung on leaves of about 20 flops, reached 416 ps. The flow now
+drives the gates from one BUFx16f at the root, rebuilds each gated branch as one
+level of leaf buffers, takes the delay chains out and gives each register-file
+clock pin a BUFx8 of its own (*Sumas-SMC plan*, section Clock trees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (SS, placement parasitics)
+     - Register tree (ps)
+     - Gated branches (ps)
+     - Register-file pins (ps)
+   * - tree builder alone
+     - 421 to 433
+     - 380 to 405
+     - up to 416
+   * - changed tree, ICGx2 gates
+     - 310 to 322
+     - 301 to 420
+     - about 300
+   * - changed tree, strong gates on gates of more than one leaf
+     - 310 to 322
+     - 295 to 352
+     - about 300
+
+The strongest gate cell (ICGx8DC) has a 108 to 163 ps enable setup against 58 to
+110 ps for ICGx2 to ICGx5, which put the ``rd_tready`` path into the read
+output gate at -46 ps, so the flow uses ICGx5.
+
+Scan stitching and hold
+-----------------------
+
+The chains were first stitched on the placed design in placement order. After
+the tree, hold repair in the functional mode then stopped::
+
+   [INFO RSZ-0046] Found 1540 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3013 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Most of the endpoints were scan inputs, because neighbours in a chain sat on
+different leaves of the tree. The chains are now stitched after the tree, leaf
+by leaf, and hold is repaired with a 5 ps margin instead of 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Hold buffers, functional mode
+     - Hold buffers, shift
+   * - stitched in placement order, 15 ps margin
+     - 3,013 and stopped (RSZ-0060)
+     - not reached
+   * - stitched leaf by leaf, 5 ps margin
+     - 735 to 1,395
+     - 104
+
+Partition routing
+-----------------
+
+The first global route of the partition left 155 overflowing edges, all
+between x = 0 and 10 um beside the write FIFO macros::
+
+   M2              113641         46533           40.95%             1 /  0 / 79
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The scan pins stood on the west edge behind those macros, so their nets had to
+cross the macros' obstruction. With the pins moved north of the macros, global
+routing finished with no overflow (design review row L).
+
+Detailed routing then stopped on nets at the pins of the two write FIFO macros,
+which are mirrored::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_wr_fifo.g_macro\[1\].u_sram.read_data\[18\] ...
+
+The floorplan placed the macros at whole micrometres, which left their M4 pins
+off the routing tracks. The macros are now placed with ``place_macro``, which
+moves each by less than a track so that its pins lie on tracks (the write FIFO
+macros moved by 0.042 um).
+
+Top clock entry
+---------------
+
+Timing-driven global placement buffered the long nets from the ``mc_clk`` and
+``cfg_clk`` pins to their clock muxes, placed the muxes at the middle of the
+die, and cloned the ``cfg_clk`` mux. The top's own ``mc_clk`` flops then lay at
+about 700 ps::
+
+   2   46.6  197.0  102.8  102.8 ^ mc_clk (in)
+   1   15.1   28.6   32.6  135.5 ^ wire20034/Y (BUFx12f_ASAP7_75t_SL)
+   1   21.5   21.1   37.3  172.8 ^ wire20033/Y (BUFx12f_ASAP7_75t_SL)
+   3   20.3  179.2  131.5  304.3 ^ _47532_/Y (AO21x2_ASAP7_75t_R)
+
+Removing those cells before the tree did not hold, because the tree builder
+puts them back. Placement now stands each clock mux beside its pin, fixed, and
+marks it and its nets so that placement and repair leave them alone.
+
+Top routing estimate
+--------------------
+
+A global route of the placed top, before the tree, overflowed on 10,224 edges,
+nearly all horizontal, in the horizontal channel between the partition rows and
+over the partitions near it, and in the south band at x = 140 to 160 um. The
+nets there are the top's per-port read return registers and the partitions'
+memory-side pins. Holding back only 5% of M6 and M7, which carry the
+feedthroughs over the partitions, left 4,959. The top's placement density is
+now 0.45 instead of 0.65, so that its own cells move out of the channels into
+the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of the placed top (three rip-up rounds)
+     - M2
+     - M4
+     - M6
+     - Total overflow
+   * - 25% held back on every layer
+     - 1,941
+     - 3,660
+     - 4,508
+     - 10,224
+   * - 5% held back on M6 and M7
+     - 803
+     - 1,743
+     - 2,399
+     - 4,959
+   * - as above, 15% on M2 to M5
+     - 590
+     - 1,745
+     - 1,670
+     - 4,014
