@@ -38,8 +38,8 @@ early: port-place port-abstract top-synth
 	signoff run signoff/smc_top.toml -j $(THREADS) --early build/smc_top/1_synth.v
 
 # CI stops at placement, so the partition views come from the placed database.
-ci: ABSTRACT_STAGE = 4_place
-ci: signoff-fast latency xcheck port-place check-floorplan early
+ci: signoff-fast latency xcheck port-place check-floorplan
+	$(MAKE) early ABSTRACT_STAGE=4_place
 
 # hand-off views of both levels
 VIEWS := build/views

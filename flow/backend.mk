@@ -9,9 +9,6 @@ SCAN_TILE_UM := 10
 PORT_CLOCK_MIN_LAYER := M4
 TOP_CLOCK_MIN_LAYER := M4
 
-# the partition's views come from its final database; CI sets 4_place
-ABSTRACT_STAGE ?= 9_final
-
 # Stages after placement, alike at both levels. Each keeps a digest of its
 # inputs and saves its database.
 define backend

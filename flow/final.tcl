@@ -67,7 +67,7 @@ foreach clock [all_clocks] {
   if {$port eq ""} {
     continue
   }
-  set entry [lindex [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"] 0]
+  set entry [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] 0]
   if {$entry eq ""} {
     continue
   }

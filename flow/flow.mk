@@ -35,6 +35,10 @@ MACRO_ROW_UM := 12
 CENTRE_UM := 80
 DFI_PIN_GAP_UM := 10
 
+# The partition's views come from its final database. CI, which stops at
+# placement, sets 4_place.
+ABSTRACT_STAGE ?= 9_final
+
 # routing layers
 PORT_MAX_LAYER := M5
 TOP_MAX_LAYER := M7
@@ -147,7 +151,7 @@ $(TOP_DIR)/1_synth.digest: $(TOP_RTL) flow/synth.tcl FORCE
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.digest
 	$(call yosys_stage,TOP,1_synth,synth.tcl)
 
-$(TOP_DIR)/2_floorplan.digest: $(TOP_DIR)/1_synth.v $(PORT_DIR)/smc_port.lef $(PORT_DIR)/smc_port_ss.lib \
+$(TOP_DIR)/2_floorplan.digest: $(TOP_DIR)/1_synth.v $(PORT_DIR)/smc_port.lef \
   flow/floorplan.tcl $(VIEWS_TCL) constraints/smc_top/func.sdc FORCE
 	$(call digest,$(TOP_SETTINGS))
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.digest

@@ -24,7 +24,7 @@ if {$max_layer eq "M7"} {
   set_global_routing_layer_adjustment M6-M7 0.05
 }
 set_macro_extension 2
-global_route -congestion_iterations 100 -congestion_report_file $out/7_grt_congestion.rpt -verbose
+global_route -congestion_iterations 20 -congestion_report_file $out/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "After global route: setup [worst max] ps, hold [worst min] ps"
 

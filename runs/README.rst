@@ -4,9 +4,10 @@ Runs
 Every run that decided something has a record beside this page. Figures are
 from the reports named in each record. Timing at placement is at the SS corner
 (0.63 V, 100 C) with ideal clocks, 5% OCV (10% on the typical-only register-file
-views) and the specification's uncertainties, so it is an estimate. No run has
-reached clock tree synthesis or routing yet, so hold, overflow after routing and
-DRC are not measured.
+views) and the specification's uncertainties, so it is an estimate. Timing after
+the clock tree and at global route uses estimated parasitics and is an estimate
+too. Each stage ran at the thread count named in its run's row, since OpenROAD
+repeats exactly only at a fixed count.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,24 @@ DRC are not measured.
      - 3,468
      - not run
      - 5,015.4
+   * - ``port-r1``
+     - ``smc_port``, 8 threads to global route, 10 for detailed route
+     - GDS, whole ``signoff run``
+     - -30.3 (SS, extracted)
+     - -458 (41 endpoints)
+     - +14.3 func SS, +1.5 func FF, -31.7 shift SS; 1,820 hold buffers (5.91%)
+     - 0
+     - 2 shorts, 1 spacing (router); KLayout DRC pass
+     - 2,261.3
+   * - ``top-r1``
+     - ``smc_top``, 6 threads, partition views from ``port-r1``'s global route
+     - clock tree, repair stopped (RSZ-0060)
+     - -342.8 (estimate)
+     - not recorded
+     - -194.4 (estimate, before repair); repair stopped at 10,875 hold buffers
+     - not run
+     - not run
+     - 5,578.4 at placement
 
 Records:
 
@@ -73,6 +92,8 @@ Records:
 * *Verification figures*: testbench, latency, mutants and model-check figures.
 * *Own checks on bad inputs*: each of the project's own checks failing on a bad
   input.
+* *From placement to layout*: clock trees, scan stitching, routing and the
+  first sign-off run of the partition, and the top's first pass.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros
 and partitions, red signal pins, pink keep-out), drawn by ``flow/picture.py``.

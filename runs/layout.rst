@@ -151,3 +151,72 @@ the bands.
      - 1,745
      - 1,670
      - 4,014
+
+Partition, first routed run (``port-r1``)
+-----------------------------------------
+
+Detailed routing stopped at two markers after five rounds, which took 10 and
+more minutes each beyond the fourth, so the flow stops after five. The first
+fill attempt failed because rows beside LVT cells need LVT fill::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The fill list now offers each flavour. Figures of the routed partition, from
+``signoff run`` and the own checks, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``port-r1``
+   * - setup, func, SS
+     - -30.3 ps, 41 endpoints, -458 ps in all
+   * - hold, func, SS / FF
+     - +14.3 ps / +1.5 ps
+   * - hold, shift, SS / TT / FF
+     - -31.7 / -16.0 / -10.8 ps, from ``scan_in[0]`` to its first SI pin
+   * - hold buffers
+     - 1,820 (1,536 functional and 125 shift at repair, the rest at global route), 133.5 um2, 5.91% of cell area
+   * - ``core_clk`` insertion and skew, SS
+     - 289.2 ps, 92.8 ps (TT 206.1 / 64.7, FF 165.1 / 52.0)
+   * - ``mc_clk`` insertion and skew inside, SS
+     - 245.0 ps, 53.4 ps
+   * - utilization, final
+     - 58.76% (54.0% at the floorplan)
+   * - SLVT share
+     - 2.92% of 15,885 cells
+   * - router markers
+     - 2 shorts (VDD to VSS on M1, VDD to ``scan_en`` on M3), 1 spacing (VSS to ``scan_en`` on M3)
+   * - scan shift simulation
+     - 4 of 4 chains pass (1,264, 1,265, 191 and 192 flops)
+
+The slew failures come from ``scan_en``, which drives every scan flop's SE pin
+unbuffered (62 ns at SS), since repair takes it as a constant under the case
+analysis of both modes. ``scan_in[0]`` and ``scan_in[3]`` had no input buffer
+when the chains were stitched, so they reach their first SI pins directly, which
+fails the port-buffer rule and shift hold. Both are for the next pass, together
+with the scan ports' delays in the functional SDC and a timing ECO on the routed
+layout. ``signoff/pending`` lists every miss.
+
+Top, first pass (``top-r1``)
+----------------------------
+
+The top was placed with partition views written from the partition's
+global-route database, so that it could start before the partition's final
+stage. The tree and repair stages then read the final views. After the tree the
+top's ``mc_clk`` flops lay at 491 to 625 ps, the register-file clock pins at 577
+to 657 ps, and ``cfg_clk``, raised to just under ``mc_clk``, at 518 to 554 ps,
+over its 420 ps cap (SS, estimated parasitics). Hold repair at both corners then
+stopped::
+
+   [INFO RSZ-0032] Inserted 10875 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The worst hold endpoints at FF were the core-side inputs of every partition
+(128 endpoints a port on ``wr_tdata`` alone), the write staging and read return
+registers, and ``dfi_rddata``. The core ports' budgets count from a clock
+arrival that leaves out the partitions' own trees, while the partitions' timing
+views check their inputs against those trees, so every core-side input asks for
+about 150 ps of padding. The top's ``mc_clk`` tree is also about 170 ps slower
+than the plan's 430 ps, which pushes ``cfg_clk`` over its cap once the two are
+balanced. Both are for the next pass.

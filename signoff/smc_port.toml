@@ -66,3 +66,8 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the committed pin order equals the one the flow writes
+[[rebuilt]]
+committed = "views/smc_port.pins"
+built = "build/smc_port/9_final.pins"

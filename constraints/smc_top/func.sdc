@@ -74,12 +74,24 @@ for {set core 0} {$core < 8} {incr core} {
   set_output_delay {*}$core_outside -min 0.0 $core_outputs
 }
 
-# scan ports, west edge, held still by the tester in this mode
-set scan_outside [at_mean_arrival mc_clk]
-set_input_delay {*}$scan_outside -max 500.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside -max 500.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports, west edge, held still by the tester in this mode. Each chain's
+# ports are timed on the clock of its flops: the top's chains 0 to 2 on
+# mc_clk and 3 on cfg_clk, and chains 0 and 1 of port n on its core clock and
+# 2 and 3 on mc_clk.
+set scan_clocks [list mc_clk {0 1 2} cfg_clk {3}]
+for {set core 0} {$core < 8} {incr core} {
+  lappend scan_clocks core${core}_clk [list [expr {4 + 4 * $core}] [expr {5 + 4 * $core}]]
+  lappend scan_clocks mc_clk [list [expr {6 + 4 * $core}] [expr {7 + 4 * $core}]]
+}
+foreach {clock chains} $scan_clocks {
+  set scan_outside [at_mean_arrival $clock]
+  set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+  set scan_outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+  set_input_delay {*}$scan_outside -max 500.0 $scan_inputs
+  set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$scan_outside -max 500.0 $scan_outputs
+  set_output_delay {*}$scan_outside -min 0.0 $scan_outputs
+}
 
 # Every reset is asserted asynchronously and released through a synchronizer in
 # its own domain, so the resets are bounded like crossings and have no hold check.
