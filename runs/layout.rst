@@ -198,6 +198,21 @@ fails the port-buffer rule and shift hold. Both are for the next pass, together
 with the scan ports' delays in the functional SDC and a timing ECO on the routed
 layout. ``signoff/pending`` lists every miss.
 
+The first whole run also failed structure (16 descriptor and write-stream
+inputs that the design does not read) and crossings (469 crossings with no
+entry). The configuration now lists the unread bits with their reason and five
+crossing entries, and ``signoff run --only crossings,structure`` then passed.
+Two rounds were needed, because the stages behind each pointer synchronizer are
+cleared by ``core_down`` and ``run``, which go under ``gated_by``::
+
+   fail synchroniser/u_wr_fifo.u_write_pointer.gray: ... logic between stage 1
+   (u_rd_fifo.u_write_sync.u_sync.stage1[7]) and u_rd_fifo.u_write_sync.binary_value[7]
+   takes core_down (a clear or an enable goes under gated_by)
+
+The ``core_clk`` mux, which placement stood in the core's top row beside its
+pin, has its VDD and VSS pins cut off from the rails there, which fails the grid
+check and gives LVS two opens.
+
 Top, first pass (``top-r1``)
 ----------------------------
 

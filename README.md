@@ -41,8 +41,8 @@ lock,design,bench,mutants,coverage` on the RTL of this commit.
 | Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 92.8 ps at SS, 64.7 at TT, 52.0 at FF | not measured flat |
 | Hold buffers | under 8% of cell area | 1,820 buffers, 5.91% | repair stopped at 10,875 |
 | Routing | no violation | 2 shorts, 1 spacing marker; 0 global-route overflow | not routed |
-| DRC, LVS | clean | DRC pass; LVS see `signoff/pending` | not run |
-| Static IR drop | 1% / 2% | see run record | not run |
+| DRC, LVS | clean | DRC pass; LVS 2 shorts and 2 opens | not run |
+| Static IR drop | 1% / 2% | not judged, since the power check fails | not run |
 | Scan shift simulation | every chain | 4 of 4 chains pass | not run |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
 | Mutants caught | 85% all, 70% control | 86.7%, 75% | 86.7%, 80% |
@@ -56,8 +56,12 @@ Outlines: partition die 54.864 x 107.460 um, core 52.704 x 105.300 um; top die
   `signoff/pending`: an unbuffered `scan_en` (slew), two scan inputs without an
   input buffer (port buffers, shift hold), setup on 41 endpoints, the scan ports'
   delays in the functional SDC and their shift budgets, clock slew at one gated
-  leaf, three routing markers, and the workload's core clock period in the power
-  check. `core_clk` skew at SS (92.8 ps) is over the 80 ps target.
+  leaf, three routing markers, the `core_clk` mux standing in the core's top row
+  (grid and LVS), and the workload's core clock period in the power check, which
+  leaves static IR drop unjudged. `core_clk` skew at SS (92.8 ps) is over the
+  80 ps target. Gate simulation, equivalence, the RTL match, DRC, coverage and
+  mutants pass; crossings and structure pass with the entries that
+  `signoff/smc_port.toml` now lists.
 - The top: the partition views were written from the partition's global-route
   database for placement, its hold repair stops (inputs from the core ports into
   the partitions, the staging macros and the DFI read data fail hold by up to
