@@ -94,6 +94,8 @@ Records:
   input.
 * *From placement to layout*: clock trees, scan stitching, routing and the
   first sign-off run of the partition, and the top's first pass.
+* ``signoff.csv``: the main figures of the partition's whole sign-off run,
+  written by ``signoff run --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros
 and partitions, red signal pins, pink keep-out), drawn by ``flow/picture.py``.

@@ -108,8 +108,8 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-The runs of commit 7115fb6 took 24.5 minutes with four threads; coverage
-adds a few minutes at each level. Other targets:
+On a clean clone of commit d2d4725 it passed in 27.6 minutes with four
+threads and an empty HOME. Other targets:
 
 | Target | What it does |
 |---|---|
