@@ -18,7 +18,8 @@ set_dont_use [logic_cells R]
 set slvt_logic [logic_cells SL]
 set_dont_use $slvt_logic
 
-# Stand each clock mux beside its clock pin and keep placement and repair off
+# Stand each clock mux beside its clock pin, a row inside the core whose outer
+# rows' rails end at the edge, and keep placement and repair off
 # the clock entry. Timing-driven placement otherwise buffers the long net from
 # the pin and clones the mux, and the tree builder later puts back such cells
 # when they are taken out. The tree stage clears the marks.
@@ -39,7 +40,7 @@ foreach port {core_clk mc_clk cfg_clk} {
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 270), [$core yMax] - 540)}]
   set x [expr {[$core xMin] + ($x - [$core xMin]) / 54 * 54}]
   set y [expr {[$core yMin] + ($y - [$core yMin]) / 270 * 270}]
   $mux setLocation $x $y

@@ -3,9 +3,28 @@ source flow/common/corners.tcl
 set design $::env(DESIGN)
 set out $::env(STAGE_DIR)
 read_db $out/6_scan.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+
+# Buffer the scan enable, which reaches every scan flop. Both modes hold it
+# constant, so repair under either SDC leaves it alone. Repair here runs on
+# the Liberty limits alone, with the clock nets kept out of it.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
-source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/common/dont_use.tcl
 estimate_parasitics -placement

@@ -132,7 +132,20 @@ proc scan_in_net {bit} {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+
+  # An input that drove nothing got no port buffer at placement, so give it one.
+  if {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_input_$bit]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$bit]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max(min([$box yMin], [$core yMax] - 540), [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+    return $buffered
   }
   return $net
 }
@@ -237,5 +250,9 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $stitched flops on [llength $chain_clocks] chains"
 
+# legalize the new input buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
 write_db $out/6_scan.odb
 write_verilog $out/6_scan.v

@@ -235,3 +235,36 @@ views check their inputs against those trees, so every core-side input asks for
 about 150 ps of padding. The top's ``mc_clk`` tree is also about 170 ps slower
 than the plan's 430 ps, which pushes ``cfg_clk`` over its cap once the two are
 balanced. Both are for the next pass.
+
+Partition, second pass (``port-r2``, to global route)
+-----------------------------------------------------
+
+The flow then changed in four places for the misses of ``port-r1``: placement
+stands each clock mux a row inside the core, the repair stage buffers
+``scan_en`` on the Liberty limits with the clock nets kept out, the stitch adds
+an input buffer to a scan input that had none, and the functional SDC times each
+chain's scan ports on the clock of its flops (``smc_port.toml`` gives their
+budgets in both modes). A run of that flow (7 threads) reached global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (estimated parasitics)
+     - ``port-r1``
+     - ``port-r2``
+   * - repair: setup after, hold buffers (func, shift)
+     - -17.9 ps, 1,536, 125
+     - -23.6 ps, 1,444, 294
+   * - ``scan_en`` buffers
+     - none
+     - 32 in 2 nets (RSZ-0038)
+   * - global route: setup before and after repair, hold
+     - -97.5 / -27.2 ps, +8.1 ps
+     - -52.4 / -23.0 ps, +8.5 ps
+   * - global-route overflow
+     - 0
+     - 0
+
+Detailed routing of ``port-r2`` was not finished in this session, so none of
+its figures after global route exist and the whole sign-off still stands on
+``port-r1``.

@@ -52,6 +52,18 @@ set_input_delay {*}$memory_outside -min 0.0 $memory_inputs
 set_output_delay {*}$memory_outside -max 600.0 $memory_outputs
 set_output_delay {*}$memory_outside -min 0.0 $memory_outputs
 
+# Scan ports, west edge, held still by the tester in this mode. Chains 0 and 1
+# shift core_clk flops, and chains 2 and 3 mc_clk flops.
+foreach {clock chains} {core_clk {0 1} mc_clk {2 3}} {
+  set scan_outside [at_mean_arrival $clock]
+  set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+  set scan_outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+  set_input_delay {*}$scan_outside -max 500.0 $scan_inputs
+  set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$scan_outside -max 500.0 $scan_outputs
+  set_output_delay {*}$scan_outside -min 0.0 $scan_outputs
+}
+
 # Both resets are asserted asynchronously and released through synchronizers,
 # so they are bounded like a crossing and have no hold check.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n mc_rst_n}]

@@ -20,8 +20,7 @@ row K).
 
 ## Targets and results
 
-Partition figures come from the run `port-r1` of the flow of the commit that
-adds this table (`signoff run` of build/signoff/smc_port, own checks in
+Partition figures come from the run `port-r1` of the flow of commit d2d4725 (`signoff run` of build/signoff/smc_port, own checks in
 build/checks/final), with extracted parasitics. Top figures come from the
 run `top-r1` of the same flow, with estimated parasitics, and are estimates.
 The bench, mutant and coverage figures come from `signoff run --only
@@ -52,7 +51,11 @@ Outlines: partition die 54.864 x 107.460 um, core 52.704 x 105.300 um; top die
 
 ## What is open
 
-- The partition's sign-off misses, each with its figure and cause in
+- The flow of this commit adds fixes for the first five misses below (a clock
+  mux a row inside the core, `scan_en` buffering, scan input buffers, scan port
+  delays and budgets); a run of it reached global routing only (`port-r2` in
+  *From placement to layout*).
+- The partition's sign-off misses of `port-r1`, each with its figure and cause in
   `signoff/pending`: an unbuffered `scan_en` (slew), two scan inputs without an
   input buffer (port buffers, shift hold), setup on 41 endpoints, the scan ports'
   delays in the functional SDC and their shift budgets, clock slew at one gated
