@@ -244,7 +244,10 @@ stands each clock mux a row inside the core, the repair stage buffers
 ``scan_en`` on the Liberty limits with the clock nets kept out, the stitch adds
 an input buffer to a scan input that had none, and the functional SDC times each
 chain's scan ports on the clock of its flops (``smc_port.toml`` gives their
-budgets in both modes). A run of that flow (7 threads) reached global routing:
+budgets in both modes). A run with these changes (7 threads) reached global
+routing. It also tried gated leaves of at most 16 flops against the clock-slew
+miss, which the flow did not keep, because the tree stage's own estimate then
+put the read FIFO's gated flops at 432 ps against 393 ps:
 
 .. list-table::
    :header-rows: 1

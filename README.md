@@ -53,8 +53,8 @@ Outlines: partition die 54.864 x 107.460 um, core 52.704 x 105.300 um; top die
 
 - The flow of this commit answers several of the misses below: it stands the
   clock muxes a row inside the core, buffers `scan_en` and the bare scan inputs,
-  and gives the scan ports their delays and budgets. A run of it reached global
-  routing only (`port-r2` in *From placement to layout*).
+  and gives the scan ports their delays and budgets. A run with these changes
+  reached global routing only (`port-r2` in *From placement to layout*).
 - The partition's sign-off misses of `port-r1`, each with its figure and cause in
   `signoff/pending`: an unbuffered `scan_en` (slew), two scan inputs without an
   input buffer (port buffers, shift hold), setup on 41 endpoints, the scan ports'
