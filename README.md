@@ -111,7 +111,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit d2d4725 it passed in 27.6 minutes with four
+On a clean clone of commit eedc603 it passed in 28.9 minutes with four
 threads and an empty HOME. Other targets:
 
 | Target | What it does |
