@@ -247,6 +247,37 @@ if {$design eq "smc_port"} {
     place_block [$block findInst u_port$port] $x [expr {$port % 2 ? $south_row : $north_row}] R0
   }
 
+  # Keep global placement out of the channels between the partitions. Logic
+  # placed there pulled nets across the partitions, where only M6 runs
+  # horizontally, and global routing overflowed there. The blockages are soft,
+  # so that buffers which repair puts on the partitions' pin nets may stay in
+  # the channels, and the taps in them stay legal.
+  set port_boxes {}
+  for {set port 0} {$port < 8} {incr port} {
+    set box [[$block findInst u_port$port] getBBox]
+    lappend port_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set array_xmin [tcl::mathfunc::min {*}[lmap box $port_boxes {lindex $box 0}]]
+  set array_ymin [tcl::mathfunc::min {*}[lmap box $port_boxes {lindex $box 1}]]
+  set array_xmax [tcl::mathfunc::max {*}[lmap box $port_boxes {lindex $box 2}]]
+  set array_ymax [tcl::mathfunc::max {*}[lmap box $port_boxes {lindex $box 3}]]
+  for {set column 0} {$column < 3} {incr column} {
+    set west [[$block findInst u_port[expr {2 * $column}]] getBBox]
+    set east [[$block findInst u_port[expr {2 * $column + 2}]] getBBox]
+    set channel_box [odb::dbBlockage_create $block [$west xMax] $array_ymin [$east xMin] $array_ymax]
+    $channel_box setSoft
+  }
+  set south_box [[$block findInst u_port1] getBBox]
+  set north_box [[$block findInst u_port0] getBBox]
+  set channel_box [odb::dbBlockage_create $block $array_xmin [$south_box yMax] $array_xmax [$north_box yMin]]
+  $channel_box setSoft
+
+  # The north band holds only the core ports' buffers. Logic placed there split
+  # the scheduler between the bands, across the whole array.
+  set core [$block getCoreArea]
+  set band_box [odb::dbBlockage_create $block [$core xMin] $array_ymax [$core xMax] [$core yMax]]
+  $band_box setSoft
+
   # Keep the PLL corner free of cells, signal wires and grid metal: block
   # placement and routing there, and start the rows beside it at its east edge.
   set limit [expr {round($keepout * $dbu)}]

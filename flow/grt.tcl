@@ -3,8 +3,7 @@ source flow/common/corners.tcl
 set design $::env(DESIGN)
 set out $::env(STAGE_DIR)
 read_db $out/6_hold.odb
-set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+set block [ord::get_db_block]
 source $platform/setRC.tcl
 source flow/common/dont_use.tcl
 set_dont_use [logic_cells R]
@@ -24,7 +23,32 @@ if {$max_layer eq "M7"} {
   set_global_routing_layer_adjustment M6-M7 0.05
 }
 set_macro_extension 2
-global_route -congestion_iterations 20 -congestion_report_file $out/7_grt_congestion.rpt -verbose
+
+# The route goes on with any overflow that the rip-up rounds leave, which
+# the detailed router and sign-off's routing check then judge. In the
+# partition one gcell at the pin-dense north-west corner kept an overflow of
+# one track after 20 rounds. At the top, 20 rounds ran for over an hour
+# without clearing the overflow, so it stops after ten.
+set iterations [expr {$design eq "smc_top" ? 10 : 20}]
+global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $out/7_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair the scan enable's buffer tree on the routed estimate. Both modes hold
+# scan_en constant, so this repair runs on the Liberty limits alone, before the
+# constraints are read, with the clock nets kept out of it.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
 estimate_parasitics -global_routing
 puts "After global route: setup [worst max] ps, hold [worst min] ps"
 
@@ -33,7 +57,7 @@ repair_design
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/7_grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 # At the top repair resizes and swaps only, as after the tree.
 set setup_moves [list -repair_tns 100]
@@ -44,7 +68,7 @@ repair_timing -setup -skip_gate_cloning -setup_margin 5 {*}$setup_moves
 repair_timing -hold -hold_margin 10 -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/7_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/7_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 puts "After repair: setup [worst max] ps, hold [worst min] ps"

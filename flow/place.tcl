@@ -63,9 +63,35 @@ foreach port {core_clk mc_clk cfg_clk} {
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Hold the port buffers that stand in a soft blockage at their pins during
+# global placement, which would move them out of it. Legalization, which
+# ignores soft blockages, then settles them there. The buffers stand on the
+# pins, outside the core, so the test reaches 2 um past each blockage.
+set held {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match {input*} [$inst getName]] && ![string match {output*} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] - 2000 && $x <= [$box xMax] + 2000 && $y >= [$box yMin] - 2000 && $y <= [$box yMax] + 2000} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "Placement: [llength $held] port buffers held at their pins"
+
 # global placement, timing and routability driven
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # repair slew, capacitance and fanout, then legalize

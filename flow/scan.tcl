@@ -150,8 +150,8 @@ proc scan_in_net {bit} {
   return $net
 }
 
-# Drive a scan output port from a net, past its output buffer if it has one,
-# and remove the tie cell that held it low.
+# Drive a scan output port from a net through its output buffer, and remove
+# the tie cell that held it low.
 proc drive_scan_out {bit net} {
   global block
   set bterm [$block findBTerm "scan_out\[$bit\]"]
@@ -164,6 +164,20 @@ proc drive_scan_out {bit net} {
   }
   set old_net [$pin getNet]
   $pin disconnect
+
+  # An output that was tied low got no port buffer at placement, so give it
+  # one, to keep the chain's last flop off the port's load.
+  if {$pin eq $bterm} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_output_$bit]
+    set port_net [odb::dbNet_create $block scan_out_buffered_$bit]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$buffer findITerm A]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max(min([$box yMin], [$core yMax] - 540), [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+  }
   $pin connect $net
   if {$old_net eq "NULL"} {
     return
@@ -250,7 +264,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $stitched flops on [llength $chain_clocks] chains"
 
-# legalize the new input buffers
+# legalize the new port buffers
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -449,3 +449,34 @@ tap cells left out of the blockages, and the top's middle-column logic spread
 toward the strips.
 
 .. image:: pictures/smc_top_place.png
+
+Partition, sixth and seventh passes (``port-r6``, ``port-r7``)
+---------------------------------------------------------------
+
+``port-r6`` reran ``port-r5`` from its scan stitching at 6 threads with three
+fixes for its open rows: the stitch gives a scan output its own port buffer
+where placement gave it none, the shift-mode hold repair keeps 25 ps instead
+of 10 ps (routing took 17 ps from those paths in ``port-r5``), and the global
+route stage rebuilds the ``scan_en`` buffer tree on the routed estimate before
+the constraints are read, so that it works to the Liberty limits alone. The
+database through the clock tree was the same as ``port-r5``'s.
+
+Global routing then stopped on one gcell at the pin-dense north-west corner,
+where the scan pins of the west edge meet the write stream's pins of the north
+edge::
+
+   violation type: Vertical congestion
+   comment: capacity:21 usage:22 overflow:1
+   bbox = (3.4200, 99.1800) - (3.9900, 99.7500) on Layer -
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With 18% held back instead of 25%, global routing passed, but detailed
+routing left 45 markers after its five rounds, all within 5 to 7 um of the
+west edge and 99 to 104 um up (15 shorts, 9 spacing, 10 end-of-line keep-out,
+8 cut spacing), and sign-off's LVS found 10 shorts there. The lower
+adjustment let the global route pack that corner tighter than the detailed
+router could finish. ``port-r7`` therefore returns to 25% and lets global
+routing go on with the overflow that its rounds leave, which the detailed
+router and sign-off's routing check then judge. It reran ``port-r6`` from
+global routing at 4 threads.
