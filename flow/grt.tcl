@@ -24,6 +24,17 @@ if {$max_layer eq "M7"} {
 }
 set_macro_extension 2
 
+# At the top, the router relaxed the clock nets' non-default rules one net at
+# a time, with another ten rounds after each, for over an hour. The top's
+# clock nets are therefore routed on the default rule.
+if {$design eq "smc_top"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # The route goes on with any overflow that the rip-up rounds leave, which
 # the detailed router and sign-off's routing check then judge. In the
 # partition one gcell at the pin-dense north-west corner kept an overflow of
