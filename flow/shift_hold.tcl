@@ -13,12 +13,11 @@ estimate_parasitics -placement
 
 # Chains step between neighbouring flops on leaves of one tree, so shift has
 # its own short paths. Repair them at both corners; setup at scan_clk has ample room.
-# The margin covers the 17 ps that routing took from the partition's shift paths.
 proc worst {kind} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $kind]]]
 }
 puts "Shift mode before repair: setup [worst max] ps, hold [worst min] ps"
-repair_timing -hold -hold_margin 25 -skip_gate_cloning
+repair_timing -hold -hold_margin 10 -skip_gate_cloning
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -479,4 +479,77 @@ adjustment let the global route pack that corner tighter than the detailed
 router could finish. ``port-r7`` therefore returns to 25% and lets global
 routing go on with the overflow that its rounds leave, which the detailed
 router and sign-off's routing check then judge. It reran ``port-r6`` from
-global routing at 4 threads.
+global routing at 4 threads. One gcell of overflow was left, and detailed
+routing ended with 9 markers, 4 of them shorts, in the same corner. Setup came
+to -38.9 ps on 3 endpoints (-23.5 ps in ``port-r5``) and hold to +7.7 ps.
+
+The corner had filled because the larger shift-mode hold margin had bought
+far more buffers than the two failing endpoints needed. Most of them sit on
+the chains' links between neighbouring flops, whose hold slack lies between
+10 and 25 ps, and on the functional inputs::
+
+   port-r5, margin 10 ps:  [INFO RSZ-0032] Inserted 535 hold buffers.
+   port-r7, margin 25 ps:  [INFO RSZ-0032] Inserted 1985 hold buffers.
+
+The top's shift-mode repair in ``top-r3`` likewise inserted 855 hold buffers
+at 25 ps, against 11 at 10 ps in ``top-r2``. The margin is back at 10 ps, so
+the shift-mode hold miss of ``port-r5`` stays open. ``port-r8`` reruns the
+partition from its scan stitching with the margin of 10 ps and the other
+fixes above, at 6 threads.
+
+Top, third pass (``top-r3``)
+----------------------------
+
+In ``top-r2`` the top's own logic filled the channels between the partitions,
+and its nets then crossed the partitions sideways, where only M6 runs
+horizontally over their M1 to M5 obstructions. The third pass keeps global
+placement out of the channels and the north band with soft placement
+blockages. The global placer treats a soft blockage as occupied, while
+legalization, the tree builder and the placement check ignore it, so the
+buffers that repair later puts on the partitions' pin nets may stay in a
+channel and the channels' taps stay legal, which the hard blockages of
+``top-r2``'s trials broke. The core ports' buffers stand on their pins in the
+north band, so they are held there while global placement runs.
+
+Four arrangements were placed on the RTL of commit 1c4fa17 and judged by the
+timing at placement and a global route of the placed database with two
+rip-up rounds, congestion allowed and 18% of M2 to M5 held back (``top-r2``'s
+7,874 came from its repaired database, so it is no exact comparison). A, B
+and C used the views of ``port-r5`` at 8 threads, D those of ``port-r6`` at 3
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Setup at placement (estimate)
+     - Global-route overflow
+     - Note
+   * - A: channels blocked
+     - -227.0 ps after the LVT repair
+     - not run
+     - stopped after 15 minutes in the SLVT repair
+   * - B: channels and north band, port buffers free
+     - -1,174.2 ps before repair
+     - not run
+     - placement moved the port buffers out of the band; stopped
+   * - C: channels and north band, port buffers held
+     - -122.4 ps
+     - 1,411 (M2 411, M4 706, M6 293)
+     - the flow's arrangement
+   * - D: as C, and the strips west and east of the array
+     - -226.6 ps
+     - 4,919 (M2 1,984, M4 2,104, M6 815)
+     - everything in the south band
+
+In C the overflow lies in the south band at the inner edges of the two macro
+groups (x = 140 to 160 and 240 to 260 um), where the macros block M2 and M4,
+and in the east half of the middle channel. The scheduler, the command
+generator and the register block moved into the east strip (mean x of their
+named cells 298, 312 and 285 um), away from the centre of the south band that
+the plan gives them. D keeps them in the south band, as the plan's strips of
+routing only would, but crowds the band, and both its timing and its overflow
+are worse. C is the flow's arrangement. The picture shows C, with the
+blockages in pink.
+
+.. image:: pictures/smc_top_r3_place.png
