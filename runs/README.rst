@@ -121,6 +121,42 @@ repeats exactly only at a fixed count.
      - see *From placement to layout*
      - not run
      - 6,011.2 after repair
+   * - ``port-r6``
+     - ``smc_port``, flow of 99727ce from scan stitching, 6 threads
+     - GDS, sign-off stopped after LVS
+     - -38.0 (SS, estimate in the ECO stage)
+     - not recorded
+     - +1.9 func (estimate); 1,985 shift-mode hold buffers
+     - 0 at 18% held back (1 at 25%)
+     - 45 router markers in the north-west corner; LVS 10 shorts
+     - not recorded
+   * - ``port-r7``
+     - ``smc_port``, ``port-r6`` from global route, 25% held back, 4 threads
+     - GDS
+     - -38.9 (SS, estimate in the ECO stage)
+     - not recorded
+     - +7.7 func (estimate)
+     - 1
+     - 9 router markers, 4 of them shorts
+     - not recorded
+   * - ``port-r8``
+     - ``smc_port``, flow of c74cb39 from scan stitching, 6 threads
+     - GDS, whole ``signoff run``
+     - -31.9 (SS, extracted)
+     - -61.7 (2 endpoints)
+     - +15.9 func SS, +3.5 func FF, -10.7 shift SS (15 endpoints); 1,887 hold buffers (6.18%)
+     - 0
+     - 0 router markers; KLayout DRC pass
+     - 2,218.6
+   * - ``top-r3``
+     - ``smc_top``, RTL of 1c4fa17, flow of 0b559ad, ``port-r6``'s views, 8 threads
+     - global route (running at this landing)
+     - -157.1 after repair, -328.2 at global route (estimates)
+     - not recorded
+     - +5.0 after repair (estimate); 4,689 + 855 hold buffers
+     - 169 after ten rounds
+     - not run
+     - not recorded
 
 Records:
 
@@ -130,9 +166,11 @@ Records:
 * *Own checks on bad inputs*: each of the project's own checks failing on a bad
   input.
 * *From placement to layout*: clock trees, scan stitching, routing, the
-  partition's five passes to its whole sign-off, and the top's two passes.
+  partition's eight passes to its whole sign-off, and the top's three passes
+  with the placement arrangements tried in the third.
 * ``signoff.csv``: the main figures of the partition's whole sign-off run,
   written by ``signoff run --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros
-and partitions, red signal pins, pink keep-out), drawn by ``flow/picture.py``.
+and partitions, red signal pins, pink keep-out and placement blockages), drawn
+by ``flow/picture.py``.

@@ -493,9 +493,59 @@ the chains' links between neighbouring flops, whose hold slack lies between
 
 The top's shift-mode repair in ``top-r3`` likewise inserted 855 hold buffers
 at 25 ps, against 11 at 10 ps in ``top-r2``. The margin is back at 10 ps, so
-the shift-mode hold miss of ``port-r5`` stays open. ``port-r8`` reruns the
-partition from its scan stitching with the margin of 10 ps and the other
-fixes above, at 6 threads.
+the shift-mode hold miss of ``port-r5`` stays open.
+
+``port-r8`` reran the partition from its scan stitching with the margin of
+10 ps and the other fixes above, at 6 threads, with the flow of commit c74cb39
+(its global route stage ran before the lines for the top's clock rules were
+added, which the partition does not reach). Global routing ended with no
+overflow and detailed routing with no marker. Its whole ``signoff run``
+(recorded in ``signoff.csv``) passes 25 checks and leaves only slack open, on
+the rows of ``signoff/pending``. The port buffer of the scan output, the
+``scan_en`` slew and routing now pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``port-r5``
+     - ``port-r8``
+   * - setup, func, SS
+     - -23.5 ps, 2 endpoints
+     - -31.9 ps, 2 endpoints (``rd_tready`` into a clock gate)
+   * - hold, func, SS / FF (own timing check)
+     - +15.5 / +3.4 ps
+     - +15.9 / +3.5 ps
+   * - hold, shift, SS (sign-off)
+     - -7.0 ps, 2 endpoints
+     - -10.7 ps, 15 endpoints
+   * - ``scan_en`` slew over 320 ps
+     - 53 pins
+     - none
+   * - scan outputs without a port buffer
+     - 1
+     - none
+   * - router markers
+     - 1 spacing
+     - none
+   * - ``core_clk`` insertion and skew, SS
+     - 327.3 ps, 54.0 ps
+     - 327.0 ps, 55.9 ps
+   * - ``mc_clk`` insertion and skew inside, SS
+     - 216.6 ps, 33.1 ps
+     - 219.4 ps, 35.4 ps
+   * - hold buffers
+     - 1,885, 6.17%
+     - 1,887, 6.18%
+   * - utilization, final; SLVT share
+     - 57.91%; 1.61%
+     - 58.00%; 2.29% of 15,518 cells
+   * - scan shift simulation
+     - 4 of 4 chains
+     - 4 of 4 chains
+
+The own timing check reads the shift-mode hold at SS as -6.2 ps and at FF as
+-4.3 ps, where sign-off reads -10.7 and -1.6 ps.
 
 Top, third pass (``top-r3``)
 ----------------------------
@@ -553,3 +603,43 @@ are worse. C is the flow's arrangement. The picture shows C, with the
 blockages in pink.
 
 .. image:: pictures/smc_top_r3_place.png
+
+The run of the flow itself, ``top-r3``, took arrangement C on the views of
+``port-r6`` at 8 threads, with the flow of commit 0b559ad (which ran its
+shift-mode hold repair at a margin of 25 ps). Placement ended at -112.2 ps.
+The tree stage built a trunk of three buffers over 220 um for ``mc_clk`` and
+of four over 300 um for ``cfg_clk``, whose register block now stands in the
+east strip (estimates at SS)::
+
+   Clock: mc_clk mean at top flops 420.0 ps, at partition flops 414.4 ps
+   Clock: cfg_clk mean 400.7 ps, latest 456.6 ps, against 410.0 ps
+
+The latest ``cfg_clk`` register is 37 ps over the specification's 420 ps.
+Repair took setup from -289.8 to -157.1 ps and inserted 4,689 hold buffers,
+and the shift-mode repair another 855.
+
+The first global route ran its ten rounds, then relaxed one clock net's
+non-default rule and began ten more, three times in 30 minutes, with 30 such
+nets on the top. It was stopped, and the stage now takes the rules off the
+top's clock nets before routing. The second ended after its ten rounds with
+169 overflow, against 7,874 for ``top-r2``::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1628838        375989           23.08%             1 /  0 / 30
+   M4             1554348        297615           19.15%             2 /  0 / 43
+   M5             1516495        333477           21.99%             0 /  1 /  1
+   M6             1801161        355570           19.74%             3 /  0 / 95
+   Total         10864745       2215273           20.39%             6 /  1 / 169
+
+On the global route's estimate, before the stage's own repair, setup read
+-328.2 ps and hold -185.5 ps, against -156.4 and +4.7 ps on the placement
+estimate after the tree's repair::
+
+   After global route: setup -328.2 ps, hold -185.5 ps
+
+The hold figure suggests that the routed estimate moves the clock arrival at
+the partitions' pins against the top's own flops, which flat timing on the
+routed layout has to confirm. The stage's setup and hold repair was still
+running at this landing. The partition in the build folder was replaced by
+``port-r8``, whose LEF and pin order equal ``port-r6``'s, before the top's
+later stages, which read its timing views and GDS.

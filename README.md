@@ -11,40 +11,40 @@ buffers and the AXI4-Lite registers, around eight copies of the hardened partiti
 ![Routed partition](runs/pictures/smc_port_route.png)
 
 **Status: not signed off.** The partition `smc_port` is routed to GDS (run
-`port-r5`), and its whole `signoff run` ends SIGNOFF OPEN: 25 checks pass, and
-routing, slack and electrical stay open on the rows of `signoff/pending`: one clock-gate enable path in setup (-23.5 ps), two shift-mode
-hold endpoints (-7.0 ps), `scan_en` slew at 53 pins, an unbuffered scan output
-and one router marker. The top `smc_top` (run `top-r2`) is placed, its clock
-trees are built and its timing is repaired, but global routing had not
-converged (see below), so it has no routed layout, GDS, flat timing or sign-off
-run. RTL freeze is declared at commit 1c4fa17 (*Sumas-SMC plan*, section RTL
-freeze).
+`port-r8`), and its whole `signoff run` passes 25 checks and leaves only slack
+open, on the rows of `signoff/pending`: one clock-gate enable path in setup
+(-31.9 ps) and shift-mode hold on 15 endpoints (-10.7 ps). The top `smc_top`
+(run `top-r3`) is placed with its logic kept out of the channels, its clock
+trees are built and its timing repaired, and its global route ends with 169
+overflow after ten rounds; it has no routed layout, GDS, flat timing or
+sign-off run yet. RTL freeze is declared at commit 1c4fa17 (*Sumas-SMC plan*,
+section RTL freeze).
 
 ## Targets and results
 
-Partition figures come from `port-r5`, with the RTL and flow of commit ec515e6
-(`signoff run` in build/signoff/smc_port, recorded in `runs/signoff.csv`, and
-the own checks), with extracted parasitics. Top figures come from `top-r2`,
-with the RTL of commit 1c4fa17 and the partition's views of `port-r4` and
-`port-r5` (see *From placement to layout*), after the tree and repair, with
-estimated parasitics, and are estimates. The bench, mutant and coverage figures
-come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
-commit 1c4fa17.
+Partition figures come from `port-r8`, with the RTL of commit 1c4fa17 and the
+flow of commit c74cb39 (`signoff run` in build/signoff/smc_port_r8, recorded in
+`runs/signoff.csv`, and the own checks), with extracted parasitics. Top figures
+come from `top-r3`, with the RTL of commit 1c4fa17, the flow of commit 0b559ad
+and the partition's views of `port-r6` (see *From placement to layout*), after
+the tree and repair, with estimated parasitics, and are estimates. The bench,
+mutant and coverage figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on the RTL of commit 1c4fa17.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | -23.5 ps, 2 endpoints (`rd_tready` into a clock gate) | -124.2 ps after repair (estimate; the scheduler's pick loop) |
-| Hold at SS and FF | met | functional +15.5 ps (SS), +3.4 ps (FF); shift -7.0 ps (SS, sign-off), 2 endpoints | +5.0 ps after repair at both corners (estimate) |
+| Setup at SS, 5% OCV | met | -31.9 ps, 2 endpoints (`rd_tready` into a clock gate) | -157.1 ps after repair, -328.2 ps at global route (estimates) |
+| Hold at SS and FF | met | functional +15.9 ps (SS), +3.5 ps (FF); shift -10.7 ps (SS, sign-off), 15 endpoints | +5.0 ps after repair at both corners, -185.5 ps at global route before its repair (estimates) |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 96.34% (bench), 90.9% estimated with every owed refresh paid |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.9% (57.9% final) | 50.0% (51.1% after repair) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,504 final at STREAMS 12 | 47,842 own after repair |
-| SLVT share | at most 35% | 1.6% | 5.1% after repair |
+| Starting utilization | 54% / 50% | 53.9% (58.0% final) | 50.0% (51.35% after repair) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,518 final at STREAMS 12 | 48,958 own after repair |
+| SLVT share | at most 35% | 2.3% | 5.3% after repair |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.3 ps, mc_clk 216.6 ps inside (SS) | mc_clk top flops mean 450 ps, partitions' flops balanced to 448 ps; in a trial of the same flow top flops 346 to 540 ps and register files 471 to 561 ps; cfg_clk 407 ps latest (estimates, SS) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 54.0 ps at SS, 37.1 at TT, 28.2 at FF | not measured flat; the top's own flops alone spread over about 190 ps in the trial (estimate) |
-| Hold buffers | under 8% of cell area | 1,885 buffers, 6.17% | 5,525 buffers, 6.28% after repair (estimate) |
-| Routing | no violation | 1 spacing marker; 0 global-route overflow | global route not converged; 7,874 overflow after two rip-up rounds (estimate) |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.0 ps, mc_clk 219.4 ps inside (SS) | mc_clk top flops mean 420.0 ps, partitions' flops balanced to 414.4 ps; cfg_clk mean 400.7 ps, latest 456.6 ps, over the limit (estimates, SS) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 55.9 ps at SS, 39.2 at TT, 30.4 at FF | not measured flat |
+| Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 5,544 buffers, 6.09% after repair (4,689 functional, 855 shift; estimate) |
+| Routing | no violation | none; 0 global-route overflow | 169 global-route overflow after ten rounds (estimate); not routed |
 | DRC, LVS | clean | pass, pass | not run |
 | Static IR drop | 1% / 2% | pass | not run |
 | Scan shift simulation | every chain | 4 of 4 chains pass | not run |
@@ -58,27 +58,31 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 - The partition's misses, each with its figure and cause in `signoff/pending`.
   The clock-gate enable path is design review row N, whose fix (a flop enable on
-  the output beat) is an RTL change after freeze. The `scan_en` slew and the
-  shift hold need repair on the routed estimate, and the scan outputs an output
-  buffer at stitching.
-- The top: global routing of `top-r2` did not converge (7,874 overflow,
-  nearly all horizontal on M2, M4 and M6, after two rip-up rounds) on a top
-  whose own cells crowd the 10 um channels between the partitions and the
-  middle columns while the strips west and east of the array stay empty
-  (picture below). Hard placement blockages over the channels failed
-  legalization on 138 repair buffers in one trial and the placement check in
-  another, and are not in the flow. Its
-  setup misses by 124 ps on the scheduler's pick loop after the tree. It has no routed layout,
-  GDS, flat timing, scan simulation, hand-off views or sign-off run, so
-  `make signoff` has not been run through.
+  the output beat) is an RTL change after freeze. The shift-mode hold miss
+  needs repair on the routed estimate, since a larger margin at placement
+  bought more than three times the buffers and spoiled routing.
+- The top: `top-r3` keeps its logic out of the channels and the north band by
+  soft placement blockages, which took the global-route overflow from 7,874
+  (`top-r2`, after repair) to 169 after ten rounds. It is not yet routed, so it
+  has no GDS, flat timing, scan simulation, hand-off views or sign-off run, and
+  `make signoff` has not been run through. Its scheduler, command generator
+  and register block moved into the east strip rather than the centre of the
+  south band that the plan gives them. Setup misses by 157 ps after the tree
+  and repair (estimate), and the latest `cfg_clk` register by 37 ps over the
+  420 ps insertion limit. Blocking the strips as well kept them in the south
+  band but gave worse timing and four times the overflow at placement.
+- `top-r3` ran on `port-r6`'s views, whose LEF and pins equal `port-r8`'s;
+  the flow's digests will rerun the top on `port-r8`'s views. Its shift-mode
+  hold repair ran at the 25 ps margin that the flow has since returned to
+  10 ps, and its placement left 22 unloaded buffers from repair.
 - The heartbeat release handshake is not model-checked, and four partition
   mutants survive whose change the specification does not bound
   (*Verification figures*).
 - The partition comes to about 15,500 cells at the largest accepted `STREAMS`
   (12), against the plan's estimate of 20,000. The top's own logic is about
-  47,800 cells after repair, against 18,000.
+  49,000 cells after repair, against 18,000.
 
-![Placed top](runs/pictures/smc_top_place.png)
+![Placed top](runs/pictures/smc_top_r3_place.png)
 
 ## Layout of the repository
 
