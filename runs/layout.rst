@@ -643,3 +643,36 @@ routed layout has to confirm. The stage's setup and hold repair was still
 running at this landing. The partition in the build folder was replaced by
 ``port-r8``, whose LEF and pin order equal ``port-r6``'s, before the top's
 later stages, which read its timing views and GDS.
+
+A separate session read the repaired database (``6_hold.odb``) on the
+placement estimate and again after a global route with two rip-up rounds, at
+the fast corner. Its worst ``mc_clk`` hold path runs into the scan input of a
+read-return port register behind one of the gate copies that the tree stage
+made, and the clock path to it slows by about 260 ps, almost all in the
+buffer that drives a group of clock gates from the trunk's end and in the gate
+copy itself::
+
+   placement estimate (a path of the same kind)
+     96.1  199.4 ^ clkbuf_gates_mc_clk_0/Y (BUFx16f_ASAP7_75t_SL)
+     32.6  232.0 ^ u_wr_stage.g_beat[1].u_beat_gate.u_icg_copy2/GCLK (ICGx5_ASAP7_75t_SL)
+   global route estimate
+    259.3  395.3 ^ clkbuf_gates_mc_clk_6/Y (BUFx16f_ASAP7_75t_SL)
+    122.9  518.3 ^ u_rd_return.g_port[7].u_port_gate.u_icg_copy1/GCLK (ICGx5_ASAP7_75t_SL)
+   -166.2   slack (VIOLATED)
+
+The gate copies stand beside their registers, now spread from the south band
+into the east strip, while their drivers stand at the trunk's end, and the
+tree stage sized those nets on M5's resistance (``set_wire_rc -clock -layer
+M5``). The global route puts them on M4 to M7 with detours, so the
+resistance and length that the tree balanced against are not the routed ones.
+The top's tree therefore needs its gate drivers beside the gates and its long
+clock nets on the upper layers, estimated as routed, before it can be
+balanced.
+
+The same session with the clock nets restricted to M6 and M7 read hold at
+-71.8 ps and setup at -163.2 ps on the global route estimate, against -185.5
+and -328.2 ps in the stage with M4 to M7. The gate driver still took 194.4 ps
+and the gate copy 90.9 ps there, so the layers halve the loss, and the rest is
+the length of the drivers' nets. Neither change is in the flow yet. The
+top's own global route stage was repairing hold on 2,103 endpoints at this
+landing.

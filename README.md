@@ -71,6 +71,14 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   and repair (estimate), and the latest `cfg_clk` register by 37 ps over the
   420 ps insertion limit. Blocking the strips as well kept them in the south
   band but gave worse timing and four times the overflow at placement.
+- On the global route's estimate the top's tree loses its balance: the
+  buffers that drive the `mc_clk` clock gates from the trunk's end reach gate
+  copies standing beside their registers over long nets, which the tree stage
+  sized on M5's resistance and global routing puts on M4 to M7 with detours.
+  Hold read -185.5 ps and setup -328.2 ps there, and -71.8 and -163.2 ps with
+  the clock nets held to M6 and M7 (*From placement to layout*). The fix is
+  gate drivers beside the gates and the long clock nets on the upper layers,
+  estimated as routed, which is not yet in the flow.
 - `top-r3` ran on `port-r6`'s views, whose LEF and pins equal `port-r8`'s;
   the flow's digests will rerun the top on `port-r8`'s views. Its shift-mode
   hold repair ran at the 25 ps margin that the flow has since returned to
@@ -114,7 +122,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit dfe4188 it passed in 29.9 minutes with four
+On a clean clone of commit 3332b3a it passed in 27.9 minutes with four
 threads and an empty HOME. Other targets:
 
 | Target | What it does |
