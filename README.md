@@ -8,7 +8,7 @@ the scheduler, the command and timing generator, the write staging and read retu
 buffers and the AXI4-Lite registers, around eight copies of the hardened partition
 `smc_port`.
 
-![Routed partition](runs/pictures/smc_port_route.png)
+![Routed partition, port-r8](runs/pictures/smc_port_route.png)
 
 **Status: not signed off.** The partition `smc_port` is routed to GDS (run
 `port-r8`), and its whole `signoff run` passes 25 checks and leaves only slack
