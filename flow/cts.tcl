@@ -523,8 +523,15 @@ foreach inst [expr {$rebuild_gated ? [$block getInsts] : {}}] {
   foreach group $groups {
     set gate $inst
     set gate_net $gated
+    lassign [centre_of [concat {*}$group]] x y
+
+    # Move the gate itself beside its first group too. Left where placement
+    # put it, one gate of the read return drove a lone far leaf over a net of
+    # 39 fF and slewed 313 ps on the placement estimate.
+    if {$copy == 0 && $design eq "smc_top"} {
+      $inst setLocation $x $y
+    }
     if {$copy > 0} {
-      lassign [centre_of [concat {*}$group]] x y
       set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -776,7 +783,7 @@ estimate_parasitics -placement
 
 # Balance the partitions against the top's own mc_clk sinks. A partition's
 # flops see the clock at its pin plus its own tree, whose mean the
-# partition's final stage reports. The earlier side gets a delay chain.
+# partition's timing views record. The earlier side gets a delay chain.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -786,17 +793,11 @@ proc mean_arrival {pins} {
 }
 
 if {[llength $partition_clocks]} {
-  set inside 0.0
-  set channel [open $::env(PORT_DIR)/9_final_clocks.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^clock mc_clk .* mean_ps ([0-9.]+)} $line -> inside]} {
-      break
-    }
-  }
-  close $channel
-  if {$inside == 0.0} {
-    error "Clock: no mc_clk latency in the partition's clock report"
-  }
+  # Count the partition's own tree from its clock pin, as its timing view
+  # does. The final stage's clock report counts from the first pin behind the
+  # port and reads about 28 ps less at SS.
+  source $::env(PORT_DIR)/smc_port_arrival.tcl
+  set inside [dict get $partition_arrival_ps SS mc_clk]
   set top_sinks {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[lmap c [get_property $pin clocks] {get_name $c}] eq "mc_clk"
