@@ -95,6 +95,10 @@ if {[worst min] < 0.0} {
     $inst setPlacementStatus PLACED
   }
 
+  # Clear the padding again, or the final placement check holds the locked
+  # cells to it and fails (439 cells at the top).
+  set_placement_padding -global -left 0 -right 0
+
   # Count the nets whose pins are new, moved or resized.
   set touched [dict create]
   set added 0
