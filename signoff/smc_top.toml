@@ -70,3 +70,17 @@ name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# outputs that the specification holds constant
+[[allow]]
+what = "constant_output"
+names = ["dfi_wrdata_mask[0]", "dfi_wrdata_mask[1]", "dfi_wrdata_mask[2]", "dfi_wrdata_mask[3]",
+  "dfi_wrdata_mask[4]", "dfi_wrdata_mask[5]", "dfi_wrdata_mask[6]", "dfi_wrdata_mask[7]",
+  "dfi_wrdata_mask[8]", "dfi_wrdata_mask[9]", "dfi_wrdata_mask[10]", "dfi_wrdata_mask[11]",
+  "dfi_wrdata_mask[12]", "dfi_wrdata_mask[13]", "dfi_wrdata_mask[14]", "dfi_wrdata_mask[15]",
+  "dfi_wrdata_mask[16]", "dfi_wrdata_mask[17]", "dfi_wrdata_mask[18]", "dfi_wrdata_mask[19]",
+  "dfi_wrdata_mask[20]", "dfi_wrdata_mask[21]", "dfi_wrdata_mask[22]", "dfi_wrdata_mask[23]",
+  "dfi_wrdata_mask[24]", "dfi_wrdata_mask[25]", "dfi_wrdata_mask[26]", "dfi_wrdata_mask[27]",
+  "dfi_wrdata_mask[28]", "dfi_wrdata_mask[29]", "dfi_wrdata_mask[30]", "dfi_wrdata_mask[31]",
+  "axil_bresp[0]", "axil_rresp[0]"]
+reason = "every burst writes all 64 bytes, so no byte is masked, and the register block answers only OKAY (2'b00) or SLVERR (2'b10)"
