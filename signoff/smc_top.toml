@@ -2,6 +2,9 @@ include = "signoff/smc_top.limits.toml"
 design = "designs/smc_top.json"
 patience = 8
 
+# cfg_clk is mc_clk divided by two in the clock controller
+related_clocks = [["cfg_clk", "mc_clk"]]
+
 [files]
 synth = "build/smc_top/1_synth.v"
 odb = "build/smc_top/9_final.odb"
@@ -84,3 +87,17 @@ names = ["dfi_wrdata_mask[0]", "dfi_wrdata_mask[1]", "dfi_wrdata_mask[2]", "dfi_
   "dfi_wrdata_mask[28]", "dfi_wrdata_mask[29]", "dfi_wrdata_mask[30]", "dfi_wrdata_mask[31]",
   "axil_bresp[0]", "axil_rresp[0]"]
 reason = "every burst writes all 64 bytes, so no byte is masked, and the register block answers only OKAY (2'b00) or SLVERR (2'b10)"
+
+# clock-domain crossings of the top
+[[crossing]]
+scheme = "other"
+from = ["mc_rst_n", "core*_rst_n"]
+to = ["u_port*.mc_rst_n", "u_port*.core_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, which release them through their own smc_reset_sync in each domain; the partition's sign-off checks that crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "mc_rst_n"]
+modes = ["func"]
+reason = "resets asserted asynchronously and released through smc_reset_sync in the register block and the top's mc_clk domain"
