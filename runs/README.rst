@@ -159,13 +159,31 @@ repeats exactly only at a fixed count.
      - not recorded
    * - ``top-r4``
      - ``smc_top``, RTL of 1c4fa17, flow of 0387633 (gate tree), ``port-r8``'s views, 8 threads
-     - detailed routing; its ECO was running at this landing
-     - -168.6 routed (extracted, before the ECO); -205.6 after the global route's repair (estimate)
-     - -24,768 (endpoints) at global route (estimate)
-     - -157.4 routed (extracted, before the ECO); 3,996 + 76 hold buffers (4.38% at global route)
+     - GDS from the routed layout with the ECO's threshold swap (its hold repair stopped at the placement check); ``signoff run`` of every check but drc
+     - -168.6 (SS, extracted, sign-off)
+     - -14,960 (412 endpoints, sign-off)
+     - -81.9 func SS, -157.5 func FF, -142.0 shift FF (sign-off); 3,996 + 76 hold buffers (4.38%)
      - 123 after ten rounds
-     - 17 router markers
-     - 6,769.9 at global route
+     - 17 router markers; LVS pass; drc not finished
+     - 6,769.9
+   * - ``port-r9``
+     - ``smc_port``, ``port-r8``'s routed layout, ECO with a shift-mode hold pass (trial, not in the flow), 6 threads
+     - GDS, whole ``signoff run``
+     - -54.3 (SS, extracted)
+     - -951.9 (43 endpoints)
+     - +17.4 func SS, +6.5 func FF, -9.4 shift SS (1 endpoint); 49 more hold buffers
+     - 0
+     - 0 router markers; KLayout DRC pass
+     - 2,222.2
+   * - ``top-r5``
+     - ``smc_top``, ``top-r4``'s placement, flow of 098cfad, ``port-r8``'s views, 6 threads
+     - global route
+     - -399.8 at global route, -272.9 after its repair (estimates)
+     - not recorded
+     - -138.0 at global route (estimate); 3,435 + 25 hold buffers
+     - 118 after ten rounds
+     - not run
+     - not recorded
 
 Records:
 
@@ -175,9 +193,10 @@ Records:
 * *Own checks on bad inputs*: each of the project's own checks failing on a bad
   input.
 * *From placement to layout*: clock trees, scan stitching, routing, the
-  partition's eight passes to its whole sign-off, the top's four passes with
-  the placement arrangements tried in the third and the clock trees of the
-  fourth, and the hold ECO on the routed layout.
+  partition's eight passes to its whole sign-off and the shift-mode ECO trial
+  of the ninth, the top's passes with the placement arrangements tried in the
+  third, the clock trees of the fourth and fifth, the hold ECO on the routed
+  layout, and the top's first sign-off run.
 * ``signoff.csv``: the main figures of the partition's whole sign-off run,
   written by ``signoff run --record``, which later runs are held to.
 

@@ -906,7 +906,204 @@ global route started ahead of the repair, the resizer legalized and routed
 globally as it went. It stopped at its limit of 5% new buffers with 7,374
 cells added (OpenROAD's summary line counts 20), 1,090 cells moved or resized
 and hold at -99.0 ps on its estimate (RSZ-0064), and began the second
-detailed route of every signal net, which was running at this landing. The
-number of hold buffers follows from the routed clock skew measured above,
-which the next tree pass has to cure; the ECO's hold repair also needs its
-incremental global route started after the repair, or a fresh global route.
+detailed route of every signal net. The number of hold buffers follows from
+the routed clock skew measured above, which the next tree pass has to cure;
+the ECO's hold repair also needs its incremental global route started after
+the repair, or a fresh global route.
+
+Rerun from the same routed layout (it repeated the same 1,062 swaps, 7,374
+cells and 1,090 moved or resized cells), the second detailed route took
+about two hours at 8 threads, beside other runs, and ended its five rounds
+with 358 markers (20,510, 4,236,
+2,975, 433 and 358). The fill went in, and the stage then stopped at its
+placement check before writing its database:
+
+.. code-block:: text
+
+   [INFO DPL-0001] Placed 1664523 filler instances.
+   [WARNING DPL-0011] Padding check failed (439).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The padding of one site that the stage sets to legalize the new cells was
+still set, and 439 cells stood closer than that to a neighbour. The stage
+now clears it ahead of the check (commit 76e6b60); that has not run yet.
+
+Shift-mode hold pass in the partition's ECO (``port-r9``, trial)
+----------------------------------------------------------------
+
+``port-r9`` took ``port-r8``'s routed layout through an ECO stage with a
+second pass for the shift mode, in a folder of its own at 6 threads: the
+functional pass as before (191 cells to SLVT, no hold repair, since
+functional hold read +3.5 ps), a new extraction, and a shift-mode pass that
+repaired shift hold below 5 ps with a 10 ps margin (49 buffers on 178
+endpoints) and routed every signal net again, ending with no marker. Its
+whole ``signoff run`` (build/signoff/smc_port_r9) failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``port-r8``
+     - ``port-r9``
+   * - Setup, func, SS
+     - -31.9 ps, 2 endpoints
+     - -54.3 ps, 43 endpoints (``rd_tready`` into ``u_rd_fifo.buffer_count``)
+   * - Hold, shift, SS
+     - -10.7 ps, 15 endpoints
+     - -9.4 ps, 1 endpoint (``scan_in[0]`` into the first flop of its chain)
+   * - Hold, shift, FF
+     - -1.6 ps
+     - -0.5 ps
+   * - Hold, func, SS / FF
+     - +16.0 / +3.5 ps
+     - +17.4 / +6.5 ps
+   * - Slew at FF
+     - met
+     - 11 pins over 320 ps (324.3 ps at ``_18296_/A1``)
+
+The project's level timing check on the same netlist and parasitics read
+shift hold at +14.6 ps (SS) and +8.9 ps (FF), so the remaining miss lies on
+the scan input's port path, which sign-off times from its own port budget.
+A second trial on the same start, in a scratch folder at 3 threads, routed
+again only the 1,324 nets that the 49 buffers touched or that had a pin on a
+cell within 1 um of one. It ended with no marker after 52 minutes, with
+setup at -54.9 ps and shift hold at +15.2 ps (SS) and +7.9 ps (FF) in the
+level timing check, so the 22 ps lost on the ``rd_tready`` path do not come
+from routing every net again. The partition therefore stays at ``port-r8``,
+and the flow keeps its one-pass ECO. The ``rd_tready`` path is design review
+row N, whose fix is an RTL change.
+
+Top tree: trunk balance and gate placement (commit 098cfad)
+-----------------------------------------------------------
+
+Two faults of the tree stage showed on ``top-r4``'s placement with the tree
+of commit ce348b6 (SS, placement estimate, tree stage only, read in a fresh
+session):
+
+* The stage balanced the partitions' trunk against the top's registers with
+  the partition's ``mc_clk`` mean from its final clock report, which counts
+  from the first pin behind the port (140.1 ps), while the timing view counts
+  from the clock pin (168.5 ps). It therefore put a 41 ps delay buffer in the
+  trunk and left the partitions' registers at 443.0 ps against the top's
+  416.8 ps, where it believed 414.6 ps.
+* Each gate's first group of leaves kept the gate where placement had put
+  it. One read-return gate (``u_rd_return.g_port[2].u_port_gate``) drove a
+  lone far leaf over a net of 39 fF, slewed 313 ps, and set the latest
+  register at 596.8 ps.
+
+The stage now reads the view's arrival and moves each top gate beside its
+first group, as it does with the copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Latest ``mc_clk`` register
+     - Latest gated register
+     - Partition pins (mean)
+     - Top / partition registers (mean)
+   * - commit ce348b6
+     - 596.8 ps
+     - 596.8 ps
+     - 274.5 ps
+     - 416.8 / 443.0 ps
+   * - commit 098cfad
+     - 485.5 ps
+     - 443.7 ps
+     - 237.3 ps
+     - 410.9 / 405.8 ps
+
+The ungated registers on the tree builder's own tree now set the spread
+(370 to 485 ps on this estimate).
+
+Top, fifth pass to global route (``top-r5``, trial)
+---------------------------------------------------
+
+``top-r5`` ran the flow of commit 098cfad from ``top-r4``'s placement through
+the global route, in a folder of its own at 6 threads, with ``port-r8``'s
+views. Estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-r4``
+     - ``top-r5``
+   * - Top / partition registers after the tree (mean)
+     - 433.0 / 414.6 ps (as the stage counted)
+     - 410.9 / 405.8 ps
+   * - Setup before / after repair
+     - -412.1 / -125.3 ps
+     - -393.5 / -154.6 ps
+   * - Hold buffers, functional + shift
+     - 3,996 + 76
+     - 3,435 + 25
+   * - Global route overflow
+     - 123
+     - 118
+   * - Setup at global route, before / after the stage's repair
+     - -217.0 / -205.6 ps
+     - -399.8 / -272.9 ps
+   * - Hold at global route
+     - -183.9 ps
+     - -138.0 ps
+   * - Pins over the 320 ps slew limit (clock pins)
+     - 55 (51)
+     - 48 (33)
+
+Hold improved and fewer clock pins slew too far, but setup at global route
+got worse. On a two-round global route of ``top-r5``'s database in a fresh
+session (setup -153.1 ps, hold -52.6 ps), the worst paths start at the
+register block's DRAM timing registers (``timing[*]``, on ``cfg_clk``) and
+end in the write staging pointers (-153.1 ps, 35 endpoints) and the command
+generator's wait counters (-120.3 ps, 97 endpoints); the path crosses the
+die over two long wires (113 and 132 ps). The read return's gate enables,
+-211 ps in ``top-r4``, are now at -43.6 ps. The stage's own estimate after
+ten rounds lists the inputs of the tree builder's leaf buffers in the east
+strip at 590 to 620 ps of slew (``clkbuf_leaf_28`` to ``_40``): its third
+level still drives them over long nets there. Both are the next work on
+the top's tree and placement; ``top-r5`` was not routed in detail.
+
+Sign-off run of ``top-r4``
+--------------------------
+
+With its ECO database missing, ``top-r4`` was finished from its routed layout
+by the ECO's threshold swap alone (the same 1,062 cells to SLVT, setup
+unchanged at -168.6 ps), then the final stage and the GDS with the eight
+partitions' layouts. ``signoff run`` ran every check but drc in
+build/signoff/smc_top_r4 at 8 cores; drc ran in a run of its own at 3 cores
+and had not ended at this landing (82 of its 234 windows in the first hour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, design, bench, coverage, size, equiv, gatesim, rtl, mutants,
+       placement, grid, lvs, macros, parasitics, corners
+     - pass
+   * - structure
+     - failed on 34 constant outputs that the specification fixes (the DFI
+       write data masks and bit 0 of the AXI4-Lite responses); passes with
+       them listed (commit 47c93e1)
+   * - crossings
+     - failed on 5,437 unlisted crossings between cfg_clk and mc_clk and on
+       the raw resets; passes with the clocks declared related and the
+       resets listed (commit c5d30b3)
+   * - slack
+     - setup -168.6 ps at SS (412 endpoints); output setup -95.3 ps; hold
+       -81.9 ps (SS), -124.4 ps (TT), -157.5 ps (FF) in the functional mode
+       and -92.9, -118.2 and -142.0 ps in shift; output hold up to -29.9 ps
+   * - electrical
+     - 181 pins over the 320 ps slew limit at SS, 173 at FF (worst
+       ``clkbuf_gatetree_mc_clk_141/A``, 575.6 ps)
+
+The worst setup path starts at the register block's DRAM timing register
+``timing[7]`` and ends in the write staging buffer's read slot; the worst
+hold paths at FF run from ``u_port7/mem_req_addr`` into the scheduler's head
+slots. The project's flat timing on the final netlists (``top-r4`` and
+``port-r8``) read the same figures as on the routed layout before the ECO
+(setup -168.6 ps and hold -106.6 ps at SS, hold -173.3 ps at FF, mc_clk skew
+402.5 ps at SS and 309.9 ps at FF, cfg_clk insertion 459.6 ps). The scan
+shift simulation of the final netlist flushed all 36 chains (4 of the top's
+own, 4 in each partition) with no mismatch.

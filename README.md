@@ -11,15 +11,18 @@ buffers and the AXI4-Lite registers, around eight copies of the hardened partiti
 ![Routed partition, port-r8](runs/pictures/smc_port_route.png)
 
 **Status: not signed off.** The partition `smc_port` is routed to GDS (run
-`port-r8`), and its whole `signoff run` passes 25 checks and leaves only slack
-open, on the rows of `signoff/pending`: one clock-gate enable path in setup
-(-31.9 ps) and shift-mode hold on 15 endpoints (-10.7 ps). The top `smc_top`
-(run `top-r4`) is routed in detail with 17 router markers, and misses setup
-by 168.6 ps and hold by 157.4 ps on its extracted layout; its ECO stage, which
-repairs hold and routes again, was running at this landing, so it has no GDS
-or sign-off run yet; flat timing ran on its routed layout before the ECO and
-fails on both levels' mc_clk skew and hold. RTL freeze is declared at commit 1c4fa17
-(*Sumas-SMC plan*, section RTL freeze).
+`port-r8`); its whole `signoff run` passed 25 checks and left slack open on the
+rows of `signoff/pending`: one clock-gate enable path in setup (-31.9 ps) and
+shift-mode hold on 15 endpoints (-10.7 ps). Routing and electrical failed in
+that run only on two pending rows that no longer matched, which were removed
+afterwards. The top `smc_top` (run `top-r4`) is taken to GDS with its eight
+partitions from its routed layout, whose ECO changed only threshold flavours:
+the ECO's hold repair and second detailed route ran, but the stage stopped at
+its placement check before writing its database. Its `signoff run` (every
+check but drc, whose run had not ended at this landing) fails on setup
+(-168.6 ps), hold (-157.5 ps at FF) and clock-pin slew, and flat timing fails
+on the mc_clk skew over both levels (402.5 ps at SS). RTL freeze is declared
+at commit 1c4fa17 (*Sumas-SMC plan*, section RTL freeze).
 
 ## Targets and results
 
@@ -30,29 +33,32 @@ later changes leave the partition's databases as they were: its tree and
 global-route stages, rerun after them, wrote the same databases, and its ECO
 stage repairs hold only where the routed layout misses it. Top figures come
 from `top-r4`, with the RTL of commit 1c4fa17, the flow of commit 0387633,
-`port-r8`'s views and 8 threads (see *From placement to layout*), after the
-tree, repair and global route, with estimated parasitics, and are estimates
-unless marked routed (extracted, both corners, before the ECO).
+`port-r8`'s views and 8 threads (see *From placement to layout*), on its final
+database: the routed layout with the ECO's threshold swap and without its hold
+repair. Timing, LVS and the other layout figures come from its `signoff run`
+(build/signoff/smc_top_r4, every check but drc, with the constant-output and
+crossing entries of commits 47c93e1 and c5d30b3 run again alone); insertion,
+skew, cell and area figures come from the own checks on the same database.
 The bench, mutant and coverage figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on the RTL of commit 1c4fa17.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | -31.9 ps, 2 endpoints (`rd_tready` into a clock gate) | -168.6 ps routed; -205.6 ps after the global route's repair (estimate) |
-| Hold at SS and FF | met | functional +15.9 ps (SS), +3.5 ps (FF); shift -10.7 ps (SS, sign-off), 15 endpoints | -157.4 ps routed, before the ECO stage's hold repair; flat -173.3 ps at FF (partition memory side into the top's registers) |
+| Setup at SS, 5% OCV | met | -31.9 ps, 2 endpoints (`rd_tready` into a clock gate) | -168.6 ps, 412 endpoints (DRAM timing registers into the write staging pointers); core read-data outputs -95.3 ps |
+| Hold at SS and FF | met | functional +15.9 ps (SS), +3.5 ps (FF); shift -10.7 ps (SS, sign-off), 15 endpoints | functional -81.9 ps (SS), -157.5 ps (FF, 1,485 endpoints); shift -92.9 ps (SS), -142.0 ps (FF); flat -173.3 ps at FF; the ECO's hold repair is not in this database |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 96.34% (bench), 90.9% estimated with every owed refresh paid |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.9% (58.0% final) | 50.0% (51.47% at global route) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,518 final at STREAMS 12 | 48,308 own at global route |
-| SLVT share | at most 35% | 2.3% | 7.5% at global route |
+| Starting utilization | 54% / 50% | 53.9% (58.0% final) | 50.0% (51.47% final) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,518 final at STREAMS 12 | 48,308 own, final |
+| SLVT share | at most 35% | 2.3% | 9.7% final (1,062 cells swapped by the ECO) |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.0 ps, mc_clk 219.4 ps inside (SS) | flat, routed, before the ECO, at SS: mc_clk 822.8 ps, cfg_clk 459.6 ps, core_clk of the south-row partitions 397.3 to 441.2 ps counted from the top's driver (north row 345.5 to 347.9 ps) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 55.9 ps at SS, 39.2 at TT, 30.4 at FF | mc_clk 402.5 ps at SS, 309.9 ps at FF over both levels (flat, routed, before the ECO) |
-| Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 4,068 buffers, 4.38% at global route (3,996 functional, 76 shift; estimate); the ECO stage then added 7,374 on the routed layout, not yet measured as area |
-| Routing | no violation | none; 0 global-route overflow | 17 router markers after five rounds (8 at one macro's M4 pins); 123 global-route overflow; 51 clock pins over the slew limit on the global route's estimate |
-| DRC, LVS | clean | pass, pass | not run |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.0 ps, mc_clk 219.4 ps inside (SS) | flat, final, at SS: mc_clk 822.8 ps, cfg_clk 459.6 ps, core_clk of the south-row partitions 397.3 to 441.2 ps counted from the top's driver (north row 345.5 to 347.9 ps) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 55.9 ps at SS, 39.2 at TT, 30.4 at FF | mc_clk 402.5 ps at SS and 309.9 ps at FF over both levels (flat, final); 339.1 ps at TT (the level's own clock check) |
+| Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 4,068 buffers, 4.38% final (3,996 functional, 76 shift) |
+| Routing | no violation | none; 0 global-route overflow | 17 router markers after five rounds (8 at one macro's M4 pins); 123 global-route overflow; 181 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 575.6 ps) |
+| DRC, LVS | clean | pass, pass | drc not finished at this landing; LVS pass |
 | Static IR drop | 1% / 2% | pass | not run |
-| Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the stitched netlist before repair; not run on a final netlist |
+| Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
 | Mutants caught | 85% all, 70% control | 86.7%, 75% | 86.7%, 85% |
 
@@ -64,40 +70,42 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 - The partition's misses, each with its figure and cause in `signoff/pending`.
   The clock-gate enable path is design review row N, whose fix (a flop enable on
   the output beat) is an RTL change after freeze. The shift-mode hold miss
-  needs repair on the routed estimate, since a larger margin at placement
-  bought more than three times the buffers and spoiled routing.
-- The top: `top-r4` was in its ECO stage at this landing, so it has no
-  GDS, flat timing of a final netlist, scan simulation of its final netlist,
-  hand-off views or sign-off run, and `make signoff` has not been run through. Its scheduler,
-  command generator and register block stand in the east strip rather than
-  the centre of the south band that the plan gives them. Setup misses by
-  168.6 ps on the routed layout (the worst paths at global route start at
-  the `mc_clk` reset register and reach the read return's clock-gate
-  enables, *From placement to layout*), and the latest
-  `cfg_clk` register is 4.5 ps over the 420 ps insertion limit after the tree
-  (estimates).
-- The top's clock trees: the tree stage now drives the top's clock gates
-  through a tree of short nets (`top-r4`), which halved hold before repair on
-  a global-route estimate (-121 against -255 ps on `top-r3`'s placement). On
-  the estimate of `top-r4`'s own global route hold still reads -183.9 ps and
-  51 clock pins exceed the 320 ps slew limit, at the ends of long level nets:
-  the trunk's end drives the gate tree's top buffers 50 to 140 um away, and
-  the tree builder's third level drives 15 leaf buffers from an off-centre
-  driver. The flow since commit ce348b6 places buffers along those wires
-  (a trial took hold before repair from -123.1 to -92.2 ps and the clock pins
-  over the limit from 17 to 12); `top-r4` does not have it, and the next pass
-  of the top reruns from its tree. The leaf buffers of the east strip still
-  see up to 335 ps in that trial.
-- Flat timing of `top-r4`'s routed layout before its ECO, with `port-r8`'s
-  final netlist and parasitics for all eight partitions, fails at both
-  corners in both modes (*From placement to layout*): the top's registers
-  get `mc_clk` far later than the partitions' (skew 402.5 ps at SS), so the
-  memory-side paths from the partitions into the top miss hold by up to
-  173.3 ps at FF.
-- The top's hold is left to the ECO stage on the extracted routed layout,
-  since hold repair on the global route's estimate had not ended after an
-  hour in `top-r3`. The ECO's repair was tried on the partition (220 cells,
-  no router marker); at the top it was running at this landing.
+  needs repair on the routed layout, since a larger margin at placement
+  bought more than three times the buffers and spoiled routing; that repair
+  was tried in `port-r9` (below).
+- The top: `top-r4`'s final database lacks the ECO's hold repair. Rerun from
+  the same routed layout, the ECO inserted 7,374 hold cells (stopping at its 5%
+  limit with hold at -99.0 ps on its estimate), routed every signal net again
+  with 358 markers left after five rounds, placed the fill, and then stopped at
+  its placement check (DPL-0011, padding on 439 cells) before writing its
+  database; commit 76e6b60 clears the padding ahead of that check and has not
+  run yet. The GDS was therefore streamed from the routed layout with only the
+  ECO's threshold swap. Its drc run had not ended at this landing, and its
+  hand-off views have not been written; `make signoff` has not been run
+  through.
+- The top's timing (*From placement to layout*): setup misses by 168.6 ps from
+  the register block's DRAM timing registers across the die into the write
+  staging pointers and the command generator's wait counters, and by 95.3 ps
+  on the partitions' read data out to the core ports. Hold misses at every
+  corner, mostly from the partitions' memory side into the top's registers,
+  because the routed tree reaches the top's registers far later than the
+  partitions' (mc_clk skew 402.5 ps over both levels at SS, insertion 822.8
+  ps). The scheduler, command generator and register block stand in the east
+  strip rather than the centre of the south band that the plan gives them.
+- The top's clock trees: commit 098cfad balances the partitions' trunk on
+  their views' clock arrival and moves each clock gate beside its first group
+  of leaves (latest register 596.8 -> 485.5 ps on the placement estimate). A
+  pass to global route with it (`top-r5`) read hold at -138.0 ps (-183.9 in
+  `top-r4`) and 33 clock pins over the slew limit (51), but setup at -399.8
+  ps before repair; the tree builder's leaf buffers in the east strip still
+  see about 600 ps of slew at global route, and cfg_clk's latest register
+  was at 415.3 ps after the tree against the 420 ps limit (estimate).
+- A shift-mode hold pass in the partition's ECO (`port-r9`, trial) closed the
+  shift-mode endpoints that OpenROAD sees, but sign-off still read -9.4 ps on
+  the scan input's port path, and setup on the `rd_tready` path fell from
+  -31.9 to -54.3 ps (-54.9 ps in the level timing check when only the
+  touched nets and their neighbours' were routed again). The partition stays
+  at `port-r8`.
 - The heartbeat release handshake is not model-checked, and four partition
   mutants survive whose change the specification does not bound
   (*Verification figures*).
@@ -137,7 +145,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit 6eb6293 it passed in 29.1 minutes with four
+On a clean clone of commit 098cfad it passed in 25.3 minutes with four
 threads and an empty HOME. Other targets:
 
 | Target | What it does |
