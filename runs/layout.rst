@@ -1097,6 +1097,11 @@ and had not ended at this landing (82 of its 234 windows in the first hour).
    * - electrical
      - 181 pins over the 320 ps slew limit at SS, 173 at FF (worst
        ``clkbuf_gatetree_mc_clk_141/A``, 575.6 ps)
+   * - power, ir (run again alone)
+     - stop: "power.macro_mw: fakeregfile_64x64 must be a macro of the
+       layout, with a power above zero"; the locked limits give a power for
+       the 64x64 register files, which the top holds only inside its
+       partitions
 
 The worst setup path starts at the register block's DRAM timing register
 ``timing[7]`` and ends in the write staging buffer's read slot; the worst
