@@ -159,12 +159,12 @@ repeats exactly only at a fixed count.
      - not recorded
    * - ``top-r4``
      - ``smc_top``, RTL of 1c4fa17, flow of 0387633 (gate tree), ``port-r8``'s views, 8 threads
-     - GDS from the routed layout with the ECO's threshold swap (its hold repair stopped at the placement check); ``signoff run`` of every check but drc
+     - GDS from the routed layout with the ECO's threshold swap (its hold repair stopped at the placement check); ``signoff run``, drc and routing alone
      - -168.6 (SS, extracted, sign-off)
      - -14,960 (412 endpoints, sign-off)
      - -81.9 func SS, -157.5 func FF, -142.0 shift FF (sign-off); 3,996 + 76 hold buffers (4.38%)
      - 123 after ten rounds
-     - 17 router markers; LVS pass; drc not finished
+     - 17 router markers; KLayout DRC pass (234 of 1,170 windows); LVS pass
      - 6,769.9
    * - ``port-r9``
      - ``smc_port``, ``port-r8``'s routed layout, ECO with a shift-mode hold pass (trial, not in the flow), 6 threads

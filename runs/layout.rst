@@ -1072,7 +1072,11 @@ by the ECO's threshold swap alone (the same 1,062 cells to SLVT, setup
 unchanged at -168.6 ps), then the final stage and the GDS with the eight
 partitions' layouts. ``signoff run`` ran every check but drc in
 build/signoff/smc_top_r4 at 8 cores; drc ran in a run of its own at 3 cores
-and had not ended at this landing (82 of its 234 windows in the first hour).
+and passed after two hours (the deck on 234 of the die's 1,170 windows, with
+80,487 markers in 17 rules that stock blocks break too, not judged). Routing,
+power and ir were run alone as well, while the main run's timing audits went
+on; clocks, sdc, constrained, exceptions and the project checks had not
+reported at this landing.
 
 .. list-table::
    :header-rows: 1
@@ -1080,7 +1084,7 @@ and had not ended at this landing (82 of its 234 windows in the first hour).
    * - Checks
      - Result
    * - lock, design, bench, coverage, size, equiv, gatesim, rtl, mutants,
-       placement, grid, lvs, macros, parasitics, corners
+       placement, grid, lvs, macros, parasitics, corners, drc
      - pass
    * - structure
      - failed on 34 constant outputs that the specification fixes (the DFI
@@ -1097,7 +1101,10 @@ and had not ended at this landing (82 of its 234 windows in the first hour).
    * - electrical
      - 181 pins over the 320 ps slew limit at SS, 173 at FF (worst
        ``clkbuf_gatetree_mc_clk_141/A``, 575.6 ps)
-   * - power, ir (run again alone)
+   * - routing (run alone)
+     - the router's 17 markers (M2 end-of-line, M3 and M4 spacing), 8 at the
+       M4 pins of ``u_rd_return.g_pair[0].g_half[1]``
+   * - power, ir (run alone)
      - stop: "power.macro_mw: fakeregfile_64x64 must be a macro of the
        layout, with a power above zero"; the locked limits give a power for
        the 64x64 register files, which the top holds only inside its

@@ -18,10 +18,12 @@ that run only on two pending rows that no longer matched, which were removed
 afterwards. The top `smc_top` (run `top-r4`) is taken to GDS with its eight
 partitions from its routed layout, whose ECO changed only threshold flavours:
 the ECO's hold repair and second detailed route ran, but the stage stopped at
-its placement check before writing its database. Its `signoff run` (every
-check but drc, whose run had not ended at this landing) fails on setup
-(-168.6 ps), hold (-157.5 ps at FF) and slew (181 pins over the limit), and flat timing fails
-on the mc_clk skew over both levels (402.5 ps at SS). RTL freeze is declared
+its placement check before writing its database. Its sign-off (drc,
+routing, power and ir in runs of their own; clocks, sdc, constrained and
+exceptions had not reported at this landing) passes drc and LVS and fails on
+setup (-168.6 ps), hold (-157.5 ps at FF), slew (181 pins over the limit)
+and the router's 17 markers; power and IR stop on a locked limit. Flat
+timing fails on the mc_clk skew over both levels (402.5 ps at SS). RTL freeze is declared
 at commit 1c4fa17 (*Sumas-SMC plan*, section RTL freeze).
 
 ## Targets and results
@@ -36,8 +38,9 @@ from `top-r4`, with the RTL of commit 1c4fa17, the flow of commit 0387633,
 `port-r8`'s views and 8 threads (see *From placement to layout*), on its final
 database: the routed layout with the ECO's threshold swap and without its hold
 repair. Timing, LVS and the other layout figures come from its `signoff run`
-(build/signoff/smc_top_r4, every check but drc, with the constant-output and
-crossing entries of commits 47c93e1 and c5d30b3 run again alone); insertion,
+(build/signoff/smc_top_r4; drc, routing, power and ir, and structure and
+crossings with the entries of commits 47c93e1 and c5d30b3, run alone in
+folders of their own beside it); insertion,
 skew, cell and area figures come from the own checks on the same database.
 The bench, mutant and coverage figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on the RTL of commit 1c4fa17.
@@ -55,8 +58,8 @@ lock,design,bench,mutants,coverage` on the RTL of commit 1c4fa17.
 | Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.0 ps, mc_clk 219.4 ps inside (SS) | flat, final, at SS: mc_clk 822.8 ps, cfg_clk 459.6 ps, core_clk of the south-row partitions 397.3 to 441.2 ps counted from the top's driver (north row 345.5 to 347.9 ps) |
 | Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 55.9 ps at SS, 39.2 at TT, 30.4 at FF | mc_clk 402.5 ps at SS and 309.9 ps at FF over both levels (flat, final); 339.1 ps at TT (the level's own clock check) |
 | Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 4,068 buffers, 4.38% final (3,996 functional, 76 shift) |
-| Routing | no violation | none; 0 global-route overflow | 17 router markers after five rounds (8 at one macro's M4 pins); 123 global-route overflow; 181 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 575.6 ps) |
-| DRC, LVS | clean | pass, pass | drc not finished at this landing; LVS pass |
+| Routing | no violation | none; 0 global-route overflow | 17 router markers after five rounds (8 at one macro's M4 pins), which sign-off's routing check fails on; 123 global-route overflow; 181 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 575.6 ps) |
+| DRC, LVS | clean | pass, pass | pass (sign-off's deck on 234 of the die's 1,170 windows), pass |
 | Static IR drop | 1% / 2% | pass | not measured: sign-off's power and ir stop on the locked 64x64 macro power, since those macros lie only inside the partitions |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
@@ -80,9 +83,10 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   its placement check (DPL-0011, padding on 439 cells) before writing its
   database; commit 76e6b60 clears the padding ahead of that check and has not
   run yet. The GDS was therefore streamed from the routed layout with only the
-  ECO's threshold swap. Its drc run had not ended at this landing, and its
-  hand-off views have not been written; `make signoff` has not been run
-  through.
+  ECO's threshold swap. Its hand-off views have not been written, and `make
+  signoff` has not been run through. Of its sign-off run, clocks, sdc,
+  constrained, exceptions, levels, goals, faults and record had not reported
+  at this landing; routing, power, ir and drc were run alone.
 - The top's timing (*From placement to layout*): setup misses by 168.6 ps from
   the register block's DRAM timing registers across the die into the write
   staging pointers and the command generator's wait counters, and by 95.3 ps
