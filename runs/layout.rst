@@ -1106,7 +1106,7 @@ reported at this landing.
        M4 pins of ``u_rd_return.g_pair[0].g_half[1]``
    * - power, ir (run alone)
      - stop: "power.macro_mw: fakeregfile_64x64 must be a macro of the
-       layout, with a power above zero"; the locked limits give a power for
+       layout, with a power above zero"; the specification's limits give a power for
        the 64x64 register files, which the top holds only inside its
        partitions
 

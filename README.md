@@ -22,7 +22,7 @@ its placement check before writing its database. Its sign-off (drc,
 routing, power and ir in runs of their own; clocks, sdc, constrained and
 exceptions had not reported at this landing) passes drc and LVS and fails on
 setup (-168.6 ps), hold (-157.5 ps at FF), slew (181 pins over the limit)
-and the router's 17 markers; power and IR stop on a locked limit. Flat
+and the router's 17 markers; power and IR stop on a limit of the specification's. Flat
 timing fails on the mc_clk skew over both levels (402.5 ps at SS). RTL freeze is declared
 at commit 1c4fa17 (*Sumas-SMC plan*, section RTL freeze).
 
@@ -60,7 +60,7 @@ lock,design,bench,mutants,coverage` on the RTL of commit 1c4fa17.
 | Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 4,068 buffers, 4.38% final (3,996 functional, 76 shift) |
 | Routing | no violation | none; 0 global-route overflow | 17 router markers after five rounds (8 at one macro's M4 pins), which sign-off's routing check fails on; 123 global-route overflow; 181 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 575.6 ps) |
 | DRC, LVS | clean | pass, pass | pass (sign-off's deck on 234 of the die's 1,170 windows), pass |
-| Static IR drop | 1% / 2% | pass | not measured: sign-off's power and ir stop on the locked 64x64 macro power, since those macros lie only inside the partitions |
+| Static IR drop | 1% / 2% | pass | not measured: sign-off's power and ir stop on the specification's 64x64 macro power in the top's limits, since those macros lie only inside the partitions |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
 | Mutants caught | 85% all, 70% control | 86.7%, 75% | 86.7%, 85% |
