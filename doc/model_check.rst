@@ -1,7 +1,7 @@
 Model check of the memory protocol
 ==================================
 
-Two Murphi models check the ordering and replay rules of the memory protocol. ``smc_messages.m`` holds the messages between a partition's memory side and the top, with both resets. ``smc_pick.m`` follows ``smc_scheduler`` and ``smc_cmd_gen`` register for register, cycle by cycle, with a DRAM-side monitor. Both are in ``model/murphi`` and are checked with rumur (Debian package ``rumur``, version 2025.02.02).
+Three Murphi models check the ordering and replay rules of the memory protocol. ``smc_messages.m`` holds the messages between a partition's memory side and the top, with both resets. ``smc_pick.m`` follows ``smc_scheduler`` and ``smc_cmd_gen`` register for register, cycle by cycle, with a DRAM-side monitor. ``smc_release.m`` follows the partition's release handshake between its two clock domains, edge by edge. All three are in ``model/murphi`` and are checked with rumur (Debian package ``rumur``, version 2025.02.02).
 
 You run them with::
 
@@ -19,6 +19,7 @@ Model          States       Rules fired   Run time   Result
 ============== ============ ============= ========== ===================================
 smc_messages   26,724,912   143,147,470   106 s      no error, 7 covers reached
 smc_pick       22,738,637   31,577,286    182 s      no error, 9 covers reached
+smc_release    90,107       899,549       3 s        no error, 2 covers reached, liveness proved
 ============== ============ ============= ========== ===================================
 
 Run times vary by about 10% with the load on the machine. The pick model was run while other jobs kept the machine busy (load average 10 to 14). Both models search their whole state space, so the state counts do not vary from run to run.
@@ -175,6 +176,42 @@ no expiry order, bound 200     39,931,298   44,829,866    170 s      a head wait
 
 No head waits more than 52 cycles in this copy. The cover ``a write hit waits for its move`` cannot be reached there, and the other eight are reached.
 
+Release model
+-------------
+
+Contents
+~~~~~~~~
+
+The model follows ``smc_core_control`` and ``smc_flush_control`` register for register. Each rule is one edge of ``core_clk`` or of ``mc_clk``, in any order, except that at most two ``core_clk`` edges fall between two ``mc_clk`` edges (1.000 ns against 1.0667 ns). A core clock may be slower or stop. The raw resets ``core_rst_n`` and ``mc_rst_n`` are asserted at any time, clear their reset synchronizers at once and are released only after the minimum low times of *Sumas-SMC interface*, section Resets (8 cycles of each clock). Every level that crosses between the domains (``memory_hold``, ``core_rst_n``, ``core_down`` and ``heartbeat``) passes a two-stage synchronizer whose first stage takes either the new value or, where the level changed since the last edge of the sampling clock, the old one. The top raises and lowers ``mem_flush_ack`` at any time after ``mem_flush_req`` has changed.
+
+The checks are:
+
+* The core side resets its write pointer only while the memory side is not running, since the memory side's read pointer and write pointer synchronizer are held in reset only then.
+* The memory side leaves hold, and starts running, only after the core side has reset its write pointer since the memory side last entered hold.
+* The core side leaves reset only while the memory side is not running, so that its read pointer synchronizer, reset until then, starts from the memory side's reset read pointer.
+* From every reachable state the port can run again with both resets released (a rumur ``liveness`` property).
+
+Results on the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Copies of the model with other values of ``HEARTBEATS`` were run outside ``make model``:
+
+========== =========================================================================== ========
+Threshold  Result                                                                      States
+========== =========================================================================== ========
+3          ``Assertion failed: core write pointer reset while the memory side reads it`` 47,149
+4          no error                                                                    82,763
+5          no error                                                                    86,435
+6 (RTL)    no error                                                                    90,107
+========== =========================================================================== ========
+
+With a threshold of 3, an ``mc_clk`` reset comes while the core side is toggling its heartbeat. Two changes already in the memory side's synchronizer and one fresh toggle reach the count, the memory side releases while the core side is still seeing the old hold, and the core side enters reset again and resets its write pointer after the memory side has started running. A threshold of 4 passes, so the RTL's 6 leaves two changes of margin. Without the late capture of the first synchronizer stage a threshold of 3 also passes. Two rules of the RTL were taken out of copies once each. With ``hold_seen`` never set, the cover ``port runs after a core reset flush`` is not reached, and with the covers taken out rumur reports the liveness property ``port runs again`` violated. Without ``down_sync`` in ``hold_done`` the model still passes, so that term is a margin and not needed for these checks.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The FIFO contents, the pointers' values and pushes are not modelled, only whether the write pointer has been reset since hold began. The flush of the write FIFO and the top's wait for commands in flight are reduced to the acknowledge, which the messages model covers. ``cfg_clk`` and scan are left out.
+
 Counterexamples
 ---------------
 
@@ -309,5 +346,5 @@ The pick model now follows ``smc_scheduler`` and ``smc_cmd_gen`` in the three pl
 
 The following differences are still open:
 
-* Release handshake. ``smc_port`` releases its core side after six toggles of a heartbeat that the core side sends while it is held (``smc_core_control``, ``smc_flush_control``), and ``mem_flush_req`` and ``mem_flush_ack`` are levels, with the memory side waiting for the acknowledge to be low before it counts a high one. The messages model still uses the four-phase handshake of rule 9 and single flush_req and flush_ack messages, so the RTL's rule is not model-checked. The threshold of six toggles rests on synchronizer latencies, so a model of it needs both clock domains edge by edge, with the two-stage synchronizers of the heartbeat and of the Gray pointers and a bound on the ratio of the clocks. That model was not written.
+* Release handshake. ``smc_port`` releases its core side after six toggles of a heartbeat that the core side sends while it is held (``smc_core_control``, ``smc_flush_control``), and ``mem_flush_req`` and ``mem_flush_ack`` are levels, with the memory side waiting for the acknowledge to be low before it counts a high one. The messages model still uses the four-phase handshake of rule 9 and single flush_req and flush_ack messages. The RTL's rule is checked edge by edge in the release model instead (`Release model`_), which does not hold the FIFOs' contents.
 * Counterexample 3 is handled in ``smc_wr_fifo``, which ignores a grant that arrives after it dropped ``mem_wr_avail`` or raised ``mem_flush_req``, and in ``smc_wr_stage``, which writes beats only with ``mem_wr_valid`` and waits for moves in flight before it acknowledges a flush. No directed testbench case for it has been written yet.

@@ -3,12 +3,13 @@
 BUILD := $(abspath $(CURDIR)/../../build/model)
 THREADS := 4
 TIME_LIMIT := 300
-MODELS := smc_messages smc_pick
+MODELS := smc_messages smc_pick smc_release
 
-# The pick model clocks every cycle, so a stuck state cannot occur there. Its
-# progress is checked by the wait bounds instead.
+# The pick and release models clock every cycle, so a stuck state cannot occur
+# there. Progress is checked by the wait bounds and by a liveness property.
 DEADLOCK_smc_messages := stuck
 DEADLOCK_smc_pick := off
+DEADLOCK_smc_release := off
 
 .PHONY: all clean
 .SECONDARY:
