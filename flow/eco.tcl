@@ -122,16 +122,24 @@ if {[worst min] < 0.0} {
   puts "ECO: $added hold buffers, [llength $moved] cells moved or resized ([join [lrange $moved 0 4] {, }]), [dict size $touched] nets touched"
   global_route -end_incremental -allow_congestion
 
-  # The detailed router, given only the touched nets to route, stopped twice on
-  # the partition with a pin of an untouched scan flop's enable net left
-  # without an access point (DRT-1231). Every signal net is therefore routed
-  # again on its global route guides.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  # Route the touched nets again. The detailed router stopped twice on the
+  # partition with a pin of an untouched scan flop's enable net left without
+  # an access point (DRT-1231); every signal net is then routed again on its
+  # global route guides.
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter 5 -verbose 1
+  if {[catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter 5 -verbose 1} message]} {
+    puts "ECO: detailed route of the touched nets stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter 5 -verbose 1
+  }
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
