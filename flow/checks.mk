@@ -71,6 +71,9 @@ own-checks:
 	$(call database_checks,PORT,$(CHECKS_DIR)/final,$(PORT_DIR)/9_final.odb)
 	$(call database_checks,TOP,$(CHECKS_DIR)/final,$(TOP_DIR)/9_final.odb)
 	$(call run_check,TOP,$(CHECKS_DIR)/final,channels,$(CHECK_OPENROAD) flow/checks/channels.tcl,CHECK_ODB=$(TOP_DIR)/9_final.odb)
+	$(call run_check,TOP,$(CHECKS_DIR)/final,ir_drop,$(CHECK_OPENROAD) flow/checks/ir_drop.tcl,FLOW_CORNER=TT \
+	  CHECK_ODB=$(TOP_DIR)/9_final.odb CHECK_SPEF=$(TOP_DIR)/9_final.spef \
+	  CHECK_PORT_REPORT=build/signoff/$(PORT_DESIGN)/report.json CHECK_OUT=$(CHECKS_DIR)/final)
 	$(call level_timing_checks,PORT,$(CHECKS_DIR)/final)
 	$(call level_timing_checks,TOP,$(CHECKS_DIR)/final)
 	$(call flat_checks,$(CHECKS_DIR)/final)
