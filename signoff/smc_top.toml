@@ -23,6 +23,7 @@ name = "smc_port"
 lef = "build/smc_port/smc_port.lef"
 gds = "build/smc_port/9_final.gds"
 lib = { slow = "build/smc_port/smc_port_ss.lib", typical = "build/smc_port/smc_port_tt.lib", fast = "build/smc_port/smc_port_ff.lib" }
+report = "build/signoff/smc_port/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
