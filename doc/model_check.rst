@@ -347,4 +347,4 @@ The pick model now follows ``smc_scheduler`` and ``smc_cmd_gen`` in the three pl
 The following differences are still open:
 
 * Release handshake. ``smc_port`` releases its core side after six toggles of a heartbeat that the core side sends while it is held (``smc_core_control``, ``smc_flush_control``), and ``mem_flush_req`` and ``mem_flush_ack`` are levels, with the memory side waiting for the acknowledge to be low before it counts a high one. The messages model still uses the four-phase handshake of rule 9 and single flush_req and flush_ack messages. The RTL's rule is checked edge by edge in the release model instead (`Release model`_), which does not hold the FIFOs' contents.
-* Counterexample 3 is handled in ``smc_wr_fifo``, which ignores a grant that arrives after it dropped ``mem_wr_avail`` or raised ``mem_flush_req``, and in ``smc_wr_stage``, which writes beats only with ``mem_wr_valid`` and waits for moves in flight before it acknowledges a flush. No directed testbench case for it has been written yet.
+* Counterexample 3 is handled in ``smc_wr_fifo``, which ignores a grant that arrives after it dropped ``mem_wr_avail`` or raised ``mem_flush_req``, and in ``smc_wr_stage``, which writes beats only with ``mem_wr_valid`` and waits for moves in flight before it acknowledges a flush. The testbench case is ``test_move_flush`` in the ``core_reset`` run, which lands a core reset 0 to 15 ``mc_clk`` cycles after the last beat of a write burst and then writes and reads the same address.

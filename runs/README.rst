@@ -184,6 +184,15 @@ repeats exactly only at a fixed count.
      - 118 after ten rounds
      - not run
      - not recorded
+   * - ``top-r4e``
+     - ``smc_top``, ``top-r4``'s routed layout through the ECO stage of commit 5d40052, 8 threads
+     - GDS, whole ``signoff run``
+     - -167.5 (SS, extracted, sign-off)
+     - -14,710 (408 endpoints, sign-off)
+     - -26.1 func SS, -100.3 func FF, -93.1 shift FF (sign-off); 11,442 hold buffers (11.42%)
+     - 123 after ten rounds (global route of ``top-r4``)
+     - 336 router markers after the ECO's five rounds (156 shorts); LVS 30 shorts
+     - 7,307.5
 
 Records:
 
@@ -196,9 +205,11 @@ Records:
   partition's eight passes to its whole sign-off and the shift-mode ECO trial
   of the ninth, the top's passes with the placement arrangements tried in the
   third, the clock trees of the fourth and fifth, the hold ECO on the routed
-  layout, and the top's first sign-off run.
-* ``signoff.csv``: the main figures of the partition's whole sign-off run,
-  written by ``signoff run --record``, which later runs are held to.
+  layout, the top's first sign-off run, the top's static IR drop, and the
+  hold ECO run to the end (``top-r4e``) with its sign-off run.
+* ``signoff.csv``: the main figures of the whole sign-off runs of the
+  partition (``port-r8``) and the top (``top-r4e``), written by ``signoff run
+  --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros
 and partitions, red signal pins, pink keep-out and placement blockages), drawn

@@ -97,6 +97,14 @@ logs and the list of verdicts are written to ``build/checks/final`` and
      - not negative, ``mc_clk`` 600 ps and 100 ps, ``cfg_clk`` 420 ps, each
        core clock 350 ps and 80 ps
      - final netlists and SPEFs of both levels
+   * - ``ir_drop.tcl``
+     - static drop on VDD and VSS of the top at TT, fed over every node of the
+       M7 straps, with each partition at its own sign-off power, each register
+       file at its Liberty power plus the specification's 3 mW, and the top's
+       cells at OpenSTA's default activity; it stands in for sign-off's power
+       and ir at the top, which stop on the specification's macro power entry
+     - 2% (the specification's limit for the top)
+     - final top database and SPEF, the partition's ``report.json``
 
 Clock insertion and skew are taken from the late arrival at each clock pin, so
 both carry the 5% derate of the SDC. The partition's ``mc_clk`` is only
@@ -186,6 +194,13 @@ failed on every clock of the top, for example::
    FIGURE flat_ss_func_mc_clk_insertion_ps 9334.8
    FIGURE flat_ss_func_mc_clk_skew_ps 9148.0
    FIGURE flat_ss_func_cfg_clk_insertion_ps 596.7
+
+``ir_drop.tcl`` failed on its first input, the final database of
+``top-r4``, on the drop itself (``FAIL IR drop of smc_top on VDD: 8.338%
+over 2.0%``; see *From placement to layout*). Given a copy of the
+partition's report without its power figure, it printed::
+
+   FAIL IR drop of smc_top: no power_mw in .../no_power.json
 
 Given a database path that does not exist, each database script stopped
 with ``ORD-0007`` and exit code 1. A truncated database stopped

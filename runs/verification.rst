@@ -229,7 +229,10 @@ Model check
 ``make model`` ran both Murphi models without error (``smc_messages``
 26,724,912 states in 109 s, four threads). The pick model of the expiry-order
 rule reached 22,738,637 states in 182 s without error, and fails with the
-rule switched off (*Model check of the memory protocol*). The scheduler and the partition were written at the same time as the
+rule switched off (*Model check of the memory protocol*). The release model
+(``smc_release``), run alone through ``make model``'s own rule, reached 90,107
+states in 3 s without error and proved its liveness property; copies with a
+heartbeat threshold of 3 failed and of 4 and 5 passed. The scheduler and the partition were written at the same time as the
 models, and the rules where they differ are listed in *Model check of the memory
 protocol*, section "Where the RTL differs".
 
