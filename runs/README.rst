@@ -192,7 +192,7 @@ repeats exactly only at a fixed count.
      - -26.1 func SS, -100.3 func FF, -93.1 shift FF (sign-off); 11,442 hold buffers (11.42%)
      - 123 after ten rounds (global route of ``top-r4``)
      - 336 router markers after the ECO's five rounds (156 shorts); LVS 30 shorts
-     - 7,307.5
+     - 6,904.2
 
 Records:
 

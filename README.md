@@ -17,10 +17,12 @@ of `signoff/pending`, one clock-gate enable path in setup (-31.9 ps) and
 shift-mode hold on 15 endpoints (-10.7 ps). The top `smc_top` (run
 `top-r4e`) is taken to GDS with its eight partitions through the flow's own
 ECO stage, whose hold repair now runs to the end on `top-r4`'s routed
-layout. Its whole sign-off run (build/signoff/smc_top) fails on setup
-(-167.5 ps), hold (-100.3 ps at FF), slew (177 pins over the limit), DRC and
-LVS (30 shorts, both at the DFI read data pins, where the ECO's detailed
-route left 156 shorts among its 336 markers). The own checks fail on the
+layout. Its whole sign-off run (build/signoff/smc_top, figures recorded in
+`runs/signoff.csv`) passes 19 checks, fails on routing, DRC and LVS (151
+shorts in the routing check, 30 in LVS, all at the DFI read data pins,
+where the ECO's detailed route left 156 shorts among its 336 markers), and
+is open on slack (setup -167.5 ps, hold -100.3 ps at FF), slew (177 pins
+over the limit), clocks, sdc, power, ir and levels. The own checks fail on the
 mc_clk skew over both levels (407.0 ps at SS), the hold-buffer area (11.42%)
 and the static IR drop (8.34%). `signoff`'s power and IR checks cannot run
 at the top (a `tool:` row), so the own IR check stands in. RTL freeze is
@@ -57,7 +59,7 @@ the same database. The bench, mutant and coverage figures come from
 | Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 327.0 ps, mc_clk 219.4 ps inside (SS) | flat, final, at SS: mc_clk 828.3 ps, cfg_clk 456.8 ps, core_clk of the south-row partitions 397.2 to 441.2 ps counted from the top's driver (north row 345.5 to 347.9 ps) |
 | Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 55.9 ps at SS, 39.2 at TT, 30.4 at FF | mc_clk 407.0 ps at SS and 312.9 ps at FF over both levels (flat, final); 342.6 ps at TT (the level's own clock check) |
 | Hold buffers | under 8% of cell area | 1,887 buffers, 6.18% | 11,442 buffers, 11.42% final (7,374 from the ECO's hold repair, which counts cells and not area) |
-| Routing | no violation | none; 0 global-route overflow | 336 router markers after the ECO's five rounds (156 shorts, by the DFI read data pins); 123 global-route overflow; 177 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 572.2 ps) |
+| Routing | no violation | none; 0 global-route overflow | sign-off's routing check fails on 151 shorts and the rule markers of the ECO's route (336 after its five rounds), by the DFI read data pins; 123 global-route overflow; 177 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 572.2 ps) |
 | DRC, LVS | clean | pass, pass | fail: 29 markers in 7 rules that stock blocks do not break, all at the DFI read data pins (sign-off's deck on 234 of the die's 1,170 windows); LVS 30 shorts at the same place |
 | Static IR drop | 1% / 2% | 0.77% (sign-off) | 8.34% on VDD, 8.03% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.80% at the register files, 1.37% at the top's cells |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
