@@ -135,9 +135,16 @@ if {$top || ([worst min] < 0.0 && $allowed) || [dict size $marked]} {
   }
   source flow/common/dont_use.tcl
   set_dont_use [logic_cells R]
+  # The repair stops with RSZ-0060 once it reaches its buffer limit, and the
+  # buffers that it inserted up to then stay.
   if {[worst min] < 0.0 && $allowed} {
-    repair_timing -hold -hold_margin 5 -skip_gate_cloning \
-      -max_buffer_percent [format %.3f [expr {100.0 * $allowed / $cell_count}]]
+    if {[catch {repair_timing -hold -hold_margin 5 -skip_gate_cloning \
+      -max_buffer_percent [format %.3f [expr {100.0 * $allowed / $cell_count}]]} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "ECO: hold repair stopped at its buffer limit, hold [worst min] ps"
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {
