@@ -221,14 +221,14 @@ repeats exactly only at a fixed count.
      - not run
      - not recorded
    * - ``top-r7``
-     - ``smc_top``, RTL of e0a0b7b, flow of 67072c0, ``port-r11``'s views, 8 threads
-     - global route, running under ``make signoff`` at this commit
-     - -4.8 at placement, -81.9 after repair, -352.6 at global route before its repair (estimates)
-     - not recorded
-     - +3.6 after repair, -75.9 at global route (estimates); 5,319 + 38 hold buffers
+     - ``smc_top``, RTL of e0a0b7b, flow of 67072c0 with the ECO stage of 74fc379, ``port-r11``'s views, 8 threads
+     - ECO, routing every signal net again after DRT-1231 at this commit
+     - -4.8 at placement, -81.9 after repair, -126.7 at global route after its repair (estimates); -129.2 routed, -114.5 after the ECO's threshold swaps (extracted)
+     - -37,020 at global route (estimate)
+     - -75.9 at global route (estimate), -77.8 routed (extracted); 5,357 hold buffers (5.57% of 7,015.1 um2) before the ECO, which added 2,013 at its limit
      - 592 after ten rounds (M6 246, M7 248)
-     - not run
-     - not recorded
+     - 107 markers after the detailed route, all at x = 140 to 160 um, y = 0 to 60 um
+     - 7,015.1 at global route
 
 Records:
 

@@ -22,14 +22,19 @@ data pins left by its ECO's route), and is open on slack (setup -167.5 ps,
 hold -100.3 ps at FF), slew, clocks, sdc, power, ir and levels. A new pass of
 the top (`top-r7`, RTL of commit e0a0b7b) with the changes that those reports called for (RTL
 changes after freeze, the top's clocks on M6 and M7, an area limit on the
-ECO's hold buffers, DFI port register balancing) was running under `make
-signoff` at this commit: setup read -4.8 ps after placement and -81.9 ps
-after the repair that follows the clock tree (estimates at SS, the
-scheduler's pick loop), and its global route ended its rounds with 592
-overflow on M6 and M7, which now carry the clock nets (123 in `top-r4`), to
-be judged before its detailed route (*From placement to layout* in
-`runs/`). `signoff`'s power and IR checks cannot run at the top (a `tool:`
-row), so the own IR check stands in. RTL freeze is declared at commit
+ECO's hold buffers, DFI port register balancing) is routed: setup read
+-4.8 ps after placement, -126.7 ps after the global route's repair
+(estimates at SS) and -129.2 ps on the extracted route, hold -77.8 ps. Its
+detailed route left 107 markers, all over the fourth register file of the
+south band, where the global route had 592 overflow on M6, the only free
+horizontal layer over that register file (*From placement to layout* in
+`runs/`). Its ECO took setup to -114.5 ps by threshold swaps and added 2,013
+hold buffers up to its area limit (hold -63.6 ps on its estimate); the
+detailed route of the touched nets then stopped on a scan flop's enable pin
+without an access point (DRT-1231), and the stage's fallback, a detailed
+route of every signal net, was running at this commit. `signoff`'s power
+and IR checks cannot run at the top (a `tool:` row), so the own IR check
+stands in. RTL freeze is declared at commit
 1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
 section RTL freeze.
 
@@ -76,10 +81,19 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 ## What is open
 
-- `make signoff` has not run through both levels in one invocation. At this
-  commit it had rebuilt the partition (`port-r11`) and was taking the top
-  (`top-r7`) through its stages; the top's routing, ECO, final stage,
-  sign-off and the own checks on it are still to come.
+- `make signoff` has not run through both levels in one invocation. It has
+  rebuilt the partition (`port-r11`, whose ECO ran again unchanged under
+  the ECO script of commit 74fc379) and taken the top (`top-r7`) into its
+  ECO stage, which was run again with make's own command line for the stage
+  after that commit's fix, and was routing every signal net again at this
+  commit. The top's final stage, GDS, sign-off, own checks and scan
+  simulation are still to come, and a rerun of `make signoff` resumes from
+  the stage digests.
+- `top-r7`'s detailed route left 107 markers (shorts and end-of-line rules on
+  M6, spacing on M4, cut spacing on V5) over the fourth register file of the
+  south band, whose pins face west while the nets from its logic cross it
+  eastward on M6. Mirroring that register file or widening the gap on its
+  west side is the floorplan change that this points to.
 - The partition's misses, each with its figure and cause in `signoff/pending`:
   setup -27.4 ps from a descriptor input through about ten gates and two
   hold buffers into the table's ready flop, whose clock arrives about 48 ps
