@@ -94,6 +94,11 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   south band, whose pins face west while the nets from its logic cross it
   eastward on M6. Mirroring that register file or widening the gap on its
   west side is the floorplan change that this points to.
+- `top-r7`'s worst hold (-77.8 ps at FF on the extracted route) comes from
+  one slow branch of the top register tree, whose level-3 buffer drives 23
+  leaf buffers over 127.5 fF, so the ECO's 2,013 hold buffers took it only
+  to -63.6 ps on their estimate. A tighter limit on the tree's branch nets
+  is the change that this points to.
 - The partition's misses, each with its figure and cause in `signoff/pending`:
   setup -27.4 ps from a descriptor input through about ten gates and two
   hold buffers into the table's ready flop, whose clock arrives about 48 ps
