@@ -175,7 +175,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit bba0c52 it passed in 23.9 minutes with four
+On a clean clone of commit 931f164 it passed in 26.7 minutes with four
 threads and an empty HOME, beside other runs. Other targets:
 
 | Target | What it does |
