@@ -189,16 +189,23 @@ if {$top || ([worst min] < 0.0 && $allowed) || [dict size $marked]} {
   # Route the touched nets again. The detailed router stopped twice on the
   # partition with a pin of an untouched scan flop's enable net left without
   # an access point (DRT-1231); every signal net is then routed again on its
-  # global route guides.
+  # global route guides. The top goes there at once, since its touched nets
+  # cover the die: each round of its incremental route took as long as one of
+  # a full route (35 min), and it stopped on DRT-1231 in the third.
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set route_all [expr {$top && [dict size $touched] > 0}]
   if {![dict size $touched]} {
     puts "ECO: no net touched"
-  } elseif {[catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter 5 -verbose 1} message]} {
-    puts "ECO: detailed route of the touched nets stopped ($message), routing every signal net again"
+  } elseif {!$top && [catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter 5 -verbose 1} message]} {
+    puts "ECO: detailed route of the touched nets stopped ($message)"
+    set route_all 1
+  }
+  if {$route_all} {
+    puts "ECO: routing every signal net again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
