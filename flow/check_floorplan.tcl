@@ -199,13 +199,15 @@ if {$design eq "smc_port"} {
   verdict [expr {$widest <= [dict get $target channel] && [tcl::mathfunc::min {*}$gaps] > 0}] \
     "channels of $gaps um, at most [dict get $target channel] um"
 
-  # Hold the eight macros to one row in R0 east of the keep-out.
-  set macros [instances_of fakeregfile_128x64]
+  # Hold the eight macros to one row east of the keep-out, in R0 but the
+  # fourth from the west, which faces the centre in MY.
+  set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [instances_of fakeregfile_128x64]]
   set rows [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]
-  set turned [lsearch -all -inline -not [lmap inst $macros {$inst getOrient}] R0]
+  set orients [lmap inst $macros {$inst getOrient}]
   set west [tcl::mathfunc::min {*}[lmap inst $macros {um [[$inst getBBox] xMin]}]]
-  verdict [expr {[llength $macros] == 8 && [llength $rows] == 1 && [llength $turned] == 0 && $west >= $keepout}] \
-    "eight macros in one row in R0 east of the keep-out ([llength $rows] rows, [llength $turned] turned, west edge at $west um)"
+  verdict [expr {[llength $macros] == 8 && [llength $rows] == 1 && $orients eq {R0 R0 R0 MY R0 R0 R0 R0} && $west >= $keepout}] \
+    "eight macros in one row east of the keep-out, the fourth in MY ([llength $rows] rows, orientations $orients, west edge at $west um)"
 
   # Keep the PLL corner empty of cells, signal wires and grid metal.
   set limit [expr {round($keepout * $dbu)}]

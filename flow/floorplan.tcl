@@ -311,7 +311,10 @@ if {$design eq "smc_port"} {
 
   # Stand the eight macros in one row over the DFI flops, staging and return
   # macros alternating, four on each side of the centre, each with a routing gap
-  # on its west side.
+  # on its west side. The return macro just west of the centre is mirrored to
+  # face it, so that its pin logic sits in the centre. Facing west, that logic
+  # filled the gap behind it, and the nets between the gap and the centre
+  # crossed the macro on M6 alone (top-r7: 592 overflow, 107 route markers).
   set stage_macros {}
   set return_macros {}
   foreach inst [macros_of fakeregfile_128x64] {
@@ -338,7 +341,7 @@ if {$design eq "smc_port"} {
       set x [expr {$centre + $centre_width / 2.0 + ($index - 4) * $macro_pitch + ($macro_pitch - $macro_width)}]
     }
     set x [snap $x $site_width]
-    place_block $inst $x $macro_row R0
+    place_block $inst $x $macro_row [expr {$index == 3 ? "MY" : "R0"}]
   }
 
   # Place the core groups over their columns, 2k over the west half and 2k+1 over

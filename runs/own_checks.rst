@@ -41,6 +41,16 @@ to the west edge. It printed two FAIL lines, one for the macro orientation and
 one for the pin side, and exited with code 1. It passes on both placed databases
 of the runs in *Placement of both levels*.
 
+The top's macro rule, in which the fourth macro from the west is mirrored
+(``top-r8``), was run on ``top-r7``'s placed database, whose eight macros
+are all in R0. It printed::
+
+   FAIL eight macros in one row east of the keep-out, the fourth in MY (1 rows, orientations R0 R0 R0 R0 R0 R0 R0 R0, west edge at 74.52 um)
+   Floorplan check of smc_top: 1 failed
+
+and ``make top-check-floorplan`` stopped with an error. On ``top-r8``'s placed
+database the same rule passed.
+
 Layout target checks
 --------------------
 
