@@ -221,14 +221,23 @@ repeats exactly only at a fixed count.
      - not run
      - not recorded
    * - ``top-r7``
-     - ``smc_top``, RTL of e0a0b7b, flow of 67072c0 with the ECO stage of 74fc379, ``port-r11``'s views, 8 threads
-     - ECO, routing every signal net again after DRT-1231 at this commit
-     - -4.8 at placement, -81.9 after repair, -126.7 at global route after its repair (estimates); -129.2 routed, -114.5 after the ECO's threshold swaps (extracted)
-     - -37,020 at global route (estimate)
-     - -75.9 at global route (estimate), -77.8 routed (extracted); 5,357 hold buffers (5.57% of 7,015.1 um2) before the ECO, which added 2,013 at its limit
+     - ``smc_top``, RTL of e0a0b7b, flow of 67072c0 with the ECO stage of 4af86b6, ``port-r11``'s views, 8 threads
+     - GDS, whole sign-off run, own checks and scan simulation
+     - -4.8 at placement, -126.7 at global route after its repair (estimates); -129.2 routed, -114.5 after the ECO's threshold swaps (extracted); -112.3 in sign-off (SS)
+     - -37,020 at global route (estimate); -29,050 in sign-off (SS, 507 endpoints)
+     - -75.9 at global route (estimate), -77.8 routed, -61.8 at FF in sign-off; 7,370 hold buffers (7.50% of 7,163.9 um2) final, 2,013 of them from the ECO
      - 592 after ten rounds (M6 246, M7 248)
-     - 107 markers after the detailed route, all at x = 140 to 160 um, y = 0 to 60 um
-     - 7,015.1 at global route
+     - 107 markers after the detailed route and 87 after the ECO's, 86 of them over the fourth register file; sign-off: 16 DRC markers and 23 LVS shorts there
+     - 7,015.1 at global route, 7,163.9 final
+   * - ``top-r8``
+     - ``smc_top``, ``top-r7`` with the fourth register file of the south band in MY (commit 92f5909), 8 threads
+     - global route; detailed route running at this commit
+     - -0.4 at placement, -87.0 after repair, -114.1 at global route after its repair (estimates)
+     - -34,394 at global route (estimate)
+     - -35.4 at global route (estimate); 4,985 hold buffers (5.28% of 6,888.9 um2)
+     - 358 (M6 147, M7 203)
+     - not run
+     - 6,888.9 at global route
 
 Records:
 
@@ -244,9 +253,10 @@ Records:
   layout, the top's first sign-off run, the top's static IR drop, the
   hold ECO run to the end (``top-r4e``) with its sign-off run, the changes
   that those sign-off runs called for, the partition's tenth and eleventh
-  passes, and the top's sixth and seventh.
+  passes, the top's sixth and seventh with the seventh's sign-off run, and the
+  eighth to global route.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
-  partition (``port-r11``) and the top (``top-r4e``), written by ``signoff run
+  partition (``port-r11``) and the top (``top-r7``), written by ``signoff run
   --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros

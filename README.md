@@ -16,25 +16,24 @@ leave unchanged). Its whole `signoff run` passes every
 check but slack, which stays open on the rows of `signoff/pending`: setup
 -27.4 ps on 5 endpoints (a descriptor input into the table's ready flop) and
 shift-mode hold -20.7 ps at SS (the scan input's port path and chain links).
-The top `smc_top` was last taken to GDS as `top-r4e`, whose whole sign-off
-run passes 19 checks, fails on routing, DRC and LVS (shorts at the DFI read
-data pins left by its ECO's route), and is open on slack (setup -167.5 ps,
-hold -100.3 ps at FF), slew, clocks, sdc, power, ir and levels. A new pass of
-the top (`top-r7`, RTL of commit e0a0b7b) with the changes that those reports called for (RTL
-changes after freeze, the top's clocks on M6 and M7, an area limit on the
-ECO's hold buffers, DFI port register balancing) is routed: setup read
--4.8 ps after placement, -126.7 ps after the global route's repair
-(estimates at SS) and -129.2 ps on the extracted route, hold -77.8 ps. Its
-detailed route left 107 markers, all over the fourth register file of the
-south band, where the global route had 592 overflow on M6, the only free
-horizontal layer over that register file (*From placement to layout* in
-`runs/`). Its ECO took setup to -114.5 ps by threshold swaps and added 2,013
-hold buffers up to its area limit (hold -63.6 ps on its estimate); the
-detailed route of the touched nets then stopped on a scan flop's enable pin
-without an access point (DRT-1231), and the stage's fallback, a detailed
-route of every signal net, was running at this commit. `signoff`'s power
-and IR checks cannot run at the top (a `tool:` row), so the own IR check
-stands in. RTL freeze is declared at commit
+The top `smc_top` is routed to GDS as `top-r7` (RTL of commit e0a0b7b,
+`port-r11`'s views, the ECO stage of commit 4af86b6). Its whole sign-off
+run (2 h 46 min) passes 19 checks and is open on slack, slew,
+clocks, routing, DRC, LVS, sdc, power, ir and levels. It ended FAIL on one
+item, a pending row for output hold under which nothing failed any more;
+that row is removed, and a run of the slack check alone with the new rows
+reads open. Against the last top
+run through sign-off (`top-r4e`), setup improved from -167.5 to -112.3 ps,
+hold at FF from -100.3 to -61.8 ps, the mc_clk insertion from the top pin
+from 828.3 to 515.3 ps and its skew over both levels from 407.0 to
+155.6 ps, and the hold buffers fell from 11.42% to 7.50% of the cell area,
+under the limit. Its ECO's route left 87 markers, 86 of them over the
+fourth register file of the south band, where the LVS shorts and DRC
+markers lie too. A floorplan
+that mirrors that register file (`top-r8`, commit 92f5909) took the global
+route's overflow from 592 to 358 and cleared it over the register file;
+`top-r8`'s detailed route was running at this commit. `signoff`'s power and IR checks cannot run at
+the top (a `tool:` row), so the own IR check stands in. RTL freeze is declared at commit
 1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
 section RTL freeze.
 
@@ -44,34 +43,33 @@ Partition figures come from `port-r11`: the RTL of commit f9ad19f, the flow
 of commit 4359cf0 from the floorplan and the ECO stage of commit 67072c0, at
 8 threads (`signoff run` in build/signoff/smc_port, recorded in
 `runs/signoff.csv`, and the own checks), with extracted parasitics. Top
-figures come from `top-r4e`: `top-r4`'s routed layout (RTL of commit
-1c4fa17, flow of commit 0387633 to routing, `port-r8`'s views) taken through
-the ECO stage of commit 5d40052 at 8 threads, then the final stage and the
-GDS (see *From placement to layout*). Timing, DRC, LVS and the other layout
-figures come from its whole `signoff run` at commit f48d968
-(build/signoff/smc_top at that commit); insertion, skew, IR drop, cell and
-area figures come from the own checks on the same database. The bench,
-mutant and coverage figures come from `signoff run --only
-lock,design,bench,mutants,coverage` with the bench of commit e293f46, on the
-RTL of commit e0a0b7b at the top and of f9ad19f at the partition, whose RTL
-later commits leave unchanged.
+figures come from `top-r7`: the RTL of commit e0a0b7b and `port-r11`'s views,
+the flow of commit 67072c0 to routing and the ECO stage of commit 4af86b6, at
+8 threads (see *From placement to layout*). Timing, DRC, LVS and the other
+layout figures come from its whole `signoff run --record` at commit 92f5909
+(build/signoff/smc_top); insertion, skew, IR drop, cell and area figures come
+from `make own-checks` on the same database. The top's bench,
+mutant and coverage figures come from the same run, on the RTL of commit
+e0a0b7b with the bench of commit e293f46. The partition's come from `signoff
+run --only lock,design,bench,mutants,coverage` with the bench of commit
+e293f46 on the RTL of f9ad19f, which later commits leave unchanged.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | -27.4 ps, 5 endpoints (`desc_data[90]` into the descriptor table's ready flop) | -167.5 ps, 408 endpoints (DRAM timing registers into the write staging read slot); core read-data outputs -95.2 ps |
-| Hold at SS and FF | met | functional +7.8 ps (SS), +0.9 ps (FF); shift -20.7 ps (SS, sign-off), 58 endpoints | functional -26.1 ps (SS, 5 endpoints), -100.3 ps (FF, 641 endpoints); shift -26.1 ps (SS), -93.1 ps (FF); flat -115.6 ps at FF |
+| Setup at SS, 5% OCV | met | -27.4 ps, 5 endpoints (`desc_data[90]` into the descriptor table's ready flop) | -112.3 ps, 507 endpoints (the scheduler's pick loop, `u_scheduler.full[2]` into `open_row[10][2]`); core-port outputs -48.6 ps (`core5_wr_tready`); flat -183.9 ps (`core5_desc_data[86]` into the partition's descriptor table) |
+| Hold at SS and FF | met | functional +7.8 ps (SS), +0.9 ps (FF); shift -20.7 ps (SS, sign-off), 58 endpoints | functional met at SS, -15.0 ps at TT (44 endpoints), -61.8 ps at FF (489); shift -1.8 ps (SS, 1 endpoint), -34.5 ps (FF, 321); flat -77.3 ps at FF (functional) and -100.2 ps at SS (shift) |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 96.34% (bench), 90.9% estimated with every owed refresh paid |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.61% final) | 50.0% (51.96% final) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,339 final at STREAMS 12 | 55,682 own, final (7,374 of them added by the ECO's hold repair) |
-| SLVT share | at most 35% | 2.0% | 8.4% final (1,062 cells swapped by the ECO) |
+| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.61% final) | 50.0% (51.83% final) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,339 final at STREAMS 12 | 52,207 own, final (2,033 of them added by the ECO) |
+| SLVT share | at most 35% | 2.0% | 8.41% final (938 cells swapped by the ECO) |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 329.6 ps, mc_clk 217.1 ps inside (SS) | flat, final, at SS: mc_clk 828.3 ps, cfg_clk 456.8 ps, core_clk of the south-row partitions 397.2 to 441.2 ps counted from the top's driver (north row 345.5 to 347.9 ps) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 59.7 ps at SS, 42.7 at TT, 33.8 at FF | mc_clk 407.0 ps at SS and 312.9 ps at FF over both levels (flat, final); 342.6 ps at TT (the level's own clock check) |
-| Hold buffers | under 8% of cell area | 1,807 buffers, 5.81% | 11,442 buffers, 11.42% final (7,374 from the ECO's hold repair, which counts cells and not area) |
-| Routing | no violation | none; 0 global-route overflow | sign-off's routing check fails on 151 shorts and the rule markers of the ECO's route (336 after its five rounds), by the DFI read data pins; 123 global-route overflow; 177 pins over the 320 ps slew limit at SS in sign-off (worst a clock buffer input, 572.2 ps) |
-| DRC, LVS | clean | pass, pass | fail: 29 markers in 7 rules that stock blocks do not break, all at the DFI read data pins (sign-off's deck on 234 of the die's 1,170 windows); LVS 30 shorts at the same place |
-| Static IR drop | 1% / 2% | 0.83% on VSS, 0.76% on VDD (sign-off) | 8.34% on VDD, 8.03% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.80% at the register files, 1.37% at the top's cells |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 329.6 ps, mc_clk 217.1 ps inside (SS) | flat, final, at SS: mc_clk 515.3 ps, cfg_clk 414.9 ps, core_clk of the south-row partitions 398.1 to 405.4 ps counted from the top's pin (north row 347.1 to 349.8 ps) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 59.7 ps at SS, 42.7 at TT, 33.8 at FF | mc_clk 155.6 ps at SS and 150.8 ps at FF over both levels (flat, final); 146.9 ps at TT (the level's own clock check) |
+| Hold buffers | under 8% of cell area | 1,807 buffers, 5.81% | 7,370 buffers, 7.50% final (2,013 of them from the ECO's hold repair, stopped at its area limit) |
+| Routing | no violation | none; 0 global-route overflow | sign-off's routing check is open on the ECO route's 87 markers and 33 shorts, all but one marker over the fourth register file of the south band; 592 global-route overflow; 35 pins over the 320 ps slew limit at SS in sign-off (worst a gate input, 687.9 ps) |
+| DRC, LVS | clean | pass, pass | open: 16 markers in 3 rules that stock blocks do not break (M5.S.2, M6.S.2, V5.S.1-2-3), over the same register file (sign-off's deck on 234 of the die's 1,170 windows); LVS 23 shorts at the same place |
+| Static IR drop | 1% / 2% | 0.83% on VSS, 0.76% on VDD (sign-off) | 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.37% at the top's cells |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
 | Mutants caught | 85% all, 70% control | 86.7%, 75% | 86.7%, 90% |
@@ -81,24 +79,35 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 ## What is open
 
-- `make signoff` has not run through both levels in one invocation. It has
-  rebuilt the partition (`port-r11`, whose ECO ran again unchanged under
-  the ECO script of commit 74fc379) and taken the top (`top-r7`) into its
-  ECO stage, which was run again with make's own command line for the stage
-  after that commit's fix, and was routing every signal net again at this
-  commit. The top's final stage, GDS, sign-off, own checks and scan
-  simulation are still to come, and a rerun of `make signoff` resumes from
-  the stage digests.
-- `top-r7`'s detailed route left 107 markers (shorts and end-of-line rules on
-  M6, spacing on M4, cut spacing on V5) over the fourth register file of the
-  south band, whose pins face west while the nets from its logic cross it
-  eastward on M6. Mirroring that register file or widening the gap on its
-  west side is the floorplan change that this points to.
-- `top-r7`'s worst hold (-77.8 ps at FF on the extracted route) comes from
-  one slow branch of the top register tree, whose level-3 buffer drives 23
-  leaf buffers over 127.5 fF, so the ECO's 2,013 hold buffers took it only
-  to -63.6 ps on their estimate. A tighter limit on the tree's branch nets
-  is the change that this points to.
+- `make signoff` has not run through both levels in one invocation. Its
+  parts have run on the current layouts: the partition's flow and whole
+  sign-off (`port-r11`), and for the top the flow to GDS (the ECO stage
+  with make's own command line for the stage), the whole `signoff run`,
+  `make own-checks` and `make scan-sim-top` on `top-r7`.
+- `top-r7`'s ECO route left 87 markers, 86 of them over the fourth register
+  file of the south band, whose pins face west into a narrow, crowded gap;
+  they are the LVS shorts (23) and DRC markers (16) of its sign-off run.
+  `top-r8` mirrors that register file and cleared the overflow there at
+  global route (592 to 358 overflow in all, hold -75.9 to -35.4 ps on the
+  estimate). Its detailed route, stopped once to leave the sign-off run
+  its memory, was running again at this commit.
+- `top-r7`'s hold: -61.8 ps at FF in the functional mode and -34.5 ps in
+  shift. The worst paths are captured through one branch of the top
+  register tree (`clkbuf_3_4_0_top_mc_clk_regs`), whose net reaches 16 leaf
+  buffers up to 85 um away (x plus y), six register-file clock buffers, a DFI balance
+  buffer and a dummy load, and the ECO's hold repair stopped at its area
+  limit. Splitting such branches by the project's own script is the next
+  change to the tree; in `top-r8` 23 leaf inputs read over the 320 ps slew
+  limit at global route.
+- `top-r7`'s setup: -112.3 ps in the scheduler's pick loop, which the
+  specification fixes to one `mc_clk` cycle, -48.6 ps on the south-row
+  `core5_wr_tready` output, and -183.9 ps in flat timing from
+  `core5_desc_data[86]` over the top's wire into the partition's descriptor
+  table, where the partition itself misses by 27.4 ps.
+- `mc_clk` skew over both levels: 155.6 ps at SS against 100 ps, from the
+  register files' read clocks (359.6 ps) to the DFI port registers
+  (515.3 ps). Slew: 35 pins over 320 ps at SS, worst a gate input driven
+  over 170 um from the west strip (687.9 ps).
 - The partition's misses, each with its figure and cause in `signoff/pending`:
   setup -27.4 ps from a descriptor input through about ten gates and two
   hold buffers into the table's ready flop, whose clock arrives about 48 ps
@@ -109,41 +118,27 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   at placement bought more than three times the buffers and spoiled routing
   (`port-r7`), and a shift-mode pass in the ECO (`port-r9`, trial) cost
   setup.
-- The top, as last signed off (`top-r4e`): the ECO's detailed route left 156
-  shorts by the DFI read data pins, which fail routing, LVS (30 shorts) and
-  DRC; hold buffers reached 11.42% of the cell area under a limit that
-  counted cells; setup missed by 167.5 ps from the DRAM timing registers and
-  by 95.2 ps on the south-row read data out to the core ports; hold missed
-  at every corner because the routed tree reached the top's registers far
-  later than the partitions' (mc_clk skew 407.0 ps over both levels at SS,
-  insertion 828.3 ps); the DFI port registers spread 97.7 ps from their mean
-  and 45 clock pins exceeded 60 ps of slew at TT. Each has a change in
-  `top-r7` (*Changes after the sign-off runs of port-r8 and top-r4e* in
-  `runs/`), which its routed result has to confirm.
-- The top's static IR drop: the own check reads 8.34% on VDD at the
-  partitions' terminals (`top-r4e`), where OpenROAD's solver puts each
+- The top's static IR drop: the own check reads 8.40% on VDD at the
+  partitions' terminals (`top-r7`), where OpenROAD's solver puts each
   partition's power on one node of each of its ten M5 supply pins, so the
   figure overstates the drop there by an amount not measured; the register
-  files read 2.80% and the top's cells 1.37%. `signoff`'s power and ir stop
+  files read 2.79% and the top's cells 1.37%. `signoff`'s power and ir stop
   at the top on the specification's power entry for the 64x64 register
   files, which lie only inside the partitions (`tool:` rows, tried again on
-  signoff 1.6d with the same stop).
+  `top-r7` with signoff 1.6d and the same stop).
 - `signoff`'s sdc check counts the top's core-port budgets from the
   partitions' clock pins, while the specification's 550 ps counts from the
   core clocks' registers about 265 ps behind them, so it fails on budgets
   that the SDC writes from the partition's own view (`tool:` rows; the flat
   timing check stands in).
-- A south-row ready output can still miss at the top: the partition keeps
-  650 ps on `desc_ready`, `wr_tready` and `rd_tvalid`, which are gated by the
-  port enable, and `core7_wr_tready` read -74 ps in `top-r4e`.
 - Partition and top mutants survive whose change cannot be seen at the ports
   (*Verification figures*, section Mutant survivors); for the top's mutant 7
   that rests on the traces found, not on a proof.
 - The partition comes to about 15,300 cells at the largest accepted `STREAMS`
   (12), against the plan's estimate of 20,000. The top's own logic was about
-  55,700 cells after `top-r4e`'s ECO, against 18,000.
+  52,200 cells after `top-r7`'s ECO, against 18,000.
 
-![Top after detailed routing, top-r4 (cells; wires not drawn)](runs/pictures/smc_top_r4_route.png)
+![Top after its ECO and final stage, top-r7 (cells; wires not drawn)](runs/pictures/smc_top_r7_route.png)
 
 ## Layout of the repository
 
@@ -175,7 +170,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit 931f164 it passed in 26.7 minutes with four
+On a clean clone of commit 92f5909 it passed in 27.5 minutes with four
 threads and an empty HOME, beside other runs. Other targets:
 
 | Target | What it does |
