@@ -75,7 +75,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 $(eval $(call backend,PORT,smc_port,,,$(MACRO_LEFS)))
-$(eval $(call backend,TOP,smc_top,$(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib $(PORT_DIR)/smc_port_arrival.tcl flow/dfi_ports.tcl flow/top_port_clock.tcl flow/top_port_eco.tcl,$(PORT_DIR)/9_final.gds,$(MACRO_LEFS) $(abspath $(PORT_DIR))/smc_port.lef))
+$(eval $(call backend,TOP,smc_top,$(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib $(PORT_DIR)/smc_port_arrival.tcl flow/dfi_ports.tcl flow/top_port_clock.tcl flow/top_port_eco.tcl flow/top_register_tree.tcl,$(PORT_DIR)/9_final.gds,$(MACRO_LEFS) $(abspath $(PORT_DIR))/smc_port.lef))
 
 .PHONY: port-cts port-repair port-grt port-route port-eco port-final port-gds top-cts top-repair top-grt top-route top-eco top-final top-gds
 port-cts: $(PORT_DIR)/5_cts.odb

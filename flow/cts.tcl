@@ -620,8 +620,11 @@ proc distribute {pins driver prefix} {
     set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
   }
   # Reach each subtree root from the driver over its own chain of buffers,
-  # one every 80 um, the first beside the driver, so that the driver's net is
-  # a set of short stubs rather than a star of long wires.
+  # one every 80 um on the longest, the first beside the driver, so that the
+  # driver's net is a set of short stubs rather than a star of long wires.
+  # Every chain has as many buffers as the longest, spaced over its own
+  # length. With one buffer every 80 um on each chain, the clock gates near
+  # the trunk's end were clocked 91 ps ahead of the far ones.
   set source {}
   foreach iterm [$driver getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -629,28 +632,32 @@ proc distribute {pins driver prefix} {
       set source [list $sx $sy]
     }
   }
+  lassign $source sx sy
   set dbu [$block getDbUnitsPerMicron]
+  set segments 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set length [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
+    if {$length > 40.0} {
+      set segments [expr {max($segments, int(ceil($length / 80.0)))}]
+    }
+  }
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
   foreach iterm $pins {
     $iterm disconnect
     lassign [$iterm getAvgXY] found x y
-    lassign $source sx sy
-    set length [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
     set net $driver
-    if {$length > 40.0} {
-      set segments [expr {int(ceil($length / 80.0))}]
-      for {set step 0} {$step < $segments} {incr step} {
-        set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-        set output [odb::dbNet_create $block clknet_[string range $prefix 7 end]_$count]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {round($sx + ($x - $sx) * $step / double($segments))}] \
-          [expr {round($sy + ($y - $sy) * $step / double($segments))}]
-        $buffer setPlacementStatus PLACED
-        set net $output
-        incr count
-      }
+    for {set step 0} {$step < $segments} {incr step} {
+      set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+      set output [odb::dbNet_create $block clknet_[string range $prefix 7 end]_$count]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {round($sx + ($x - $sx) * $step / double($segments))}] \
+        [expr {round($sy + ($y - $sy) * $step / double($segments))}]
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr count
     }
     $iterm connect $net
   }
@@ -680,6 +687,11 @@ dict for {port trunk_end} $trunk_ends {
     lassign [distribute $gates $trunk_end clkbuf_gatetree_$port] levels count
     puts "Clock: [llength $gates] clock gates of $port on $count buffers in $levels levels"
   }
+}
+
+# rebuild the top's register tree above its leaves
+if {$design eq "smc_top"} {
+  source flow/top_register_tree.tcl
 }
 
 # take out the balancing delay chains and the buffers left without loads

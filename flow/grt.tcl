@@ -77,6 +77,12 @@ if {$design eq "smc_top"} {
 }
 repair_timing -setup -skip_gate_cloning -setup_margin 5 {*}$setup_moves
 
+# After the setup repair, 25 signal pins of the top were over the slew limit
+# (top-r8), so repair slew and capacitance once more there.
+if {$design eq "smc_top"} {
+  repair_design
+}
+
 # Hold repair on this estimate had not ended after an hour on 2,103 endpoints
 # at the top (top-r3), so the top repairs hold on its extracted routed layout
 # in the ECO stage instead.
