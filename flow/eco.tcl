@@ -135,16 +135,6 @@ if {$top || ([worst min] < 0.0 && $allowed) || [dict size $marked]} {
   }
   source flow/common/dont_use.tcl
   set_dont_use [logic_cells R]
-
-  # Repair slew at the top on the extracted layout. Its route left 35 pins
-  # over the limit at SS (top-r7), among them a gate input that a buffer in
-  # the west strip drove over 170 um, which the estimates before routing had
-  # not shown.
-  if {$top} {
-    repair_design
-    puts "ECO: after slew repair, setup [worst max] ps, hold [worst min] ps"
-  }
-
   # The repair stops with RSZ-0060 once it reaches its buffer limit, and the
   # buffers that it inserted up to then stay.
   if {[worst min] < 0.0 && $allowed} {
