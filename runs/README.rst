@@ -230,14 +230,23 @@ repeats exactly only at a fixed count.
      - 107 markers after the detailed route and 87 after the ECO's, 86 of them over the fourth register file; sign-off: 16 DRC markers and 23 LVS shorts there
      - 7,015.1 at global route, 7,163.9 final
    * - ``top-r8``
-     - ``smc_top``, ``top-r7`` with the fourth register file of the south band in MY (commit 92f5909), 8 threads
-     - global route; detailed route running at this commit
-     - -0.4 at placement, -87.0 after repair, -114.1 at global route after its repair (estimates)
-     - -34,394 at global route (estimate)
-     - -35.4 at global route (estimate); 4,985 hold buffers (5.28% of 6,888.9 um2)
+     - ``smc_top``, ``top-r7`` with the fourth register file of the south band in MY (commit 92f5909), ECO with the slew repair of a11c6d8, 8 threads
+     - GDS; sign-off's slack, electrical and lvs, own checks and scan simulation
+     - -0.4 at placement, -87.0 after repair, -114.1 at global route after its repair (estimates); -123.8 routed (extracted); -128.1 in sign-off (SS)
+     - -34,394 at global route (estimate); -29,650 in sign-off (SS, 459 endpoints)
+     - -35.4 at global route (estimate), -53.8 routed; sign-off -4.0 at SS, met at FF (functional), -14.9 at SS in shift; 6,991 hold buffers (7.24% of 7,035.3 um2) final, 2,006 of them from the ECO
      - 358 (M6 147, M7 203)
+     - 9 markers after the detailed route and 3 after the ECO's; sign-off LVS 1 short; drc not ended at this commit
+     - 6,888.9 at global route, 7,035.3 final
+   * - ``top-r9``
+     - ``smc_top``, ``top-r8``'s placement with the register trees rebuilt (commit 9c9fa8e), 8 threads
+     - global route; detailed route running at this commit
+     - -38.3 after repair, -160.2 at global route after its repair (estimates)
+     - -17,587 at global route (estimate, 506 endpoints)
+     - -57.1 at global route (estimate); 4,346 hold buffers (4.62% of 6,864.5 um2)
+     - 338
      - not run
-     - 6,888.9 at global route
+     - 6,864.5 at global route
 
 Records:
 
@@ -253,8 +262,9 @@ Records:
   layout, the top's first sign-off run, the top's static IR drop, the
   hold ECO run to the end (``top-r4e``) with its sign-off run, the changes
   that those sign-off runs called for, the partition's tenth and eleventh
-  passes, the top's sixth and seventh with the seventh's sign-off run, and the
-  eighth to global route.
+  passes, the top's sixth and seventh with the seventh's sign-off run, the
+  eighth with its ECO and parts of its sign-off, and the ninth, with the
+  register trees rebuilt, to global route.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
   partition (``port-r11``) and the top (``top-r7``), written by ``signoff run
   --record``, which later runs are held to.

@@ -31,8 +31,15 @@ under the limit. Its ECO's route left 87 markers, 86 of them over the
 fourth register file of the south band, where the LVS shorts and DRC
 markers lie too. A floorplan
 that mirrors that register file (`top-r8`, commit 92f5909) took the global
-route's overflow from 592 to 358 and cleared it over the register file;
-`top-r8`'s detailed route was running at this commit. `signoff`'s power and IR checks cannot run at
+route's overflow from 592 to 358, and its layout has 3 route markers after
+the ECO and 1 LVS short. Parts of its sign-off ran (slack, electrical,
+lvs): functional hold is met at FF and misses by 4.0 ps at SS, and shift
+hold by 14.9 ps, on DFI read data inputs; setup reads -128.1 ps in the
+pick loop. The top's register trees are now rebuilt above their leaves by
+the project's own script (commit 9c9fa8e, `top-r9`): at global route that
+halved TNS and took the slew misses from 48 to 5. `top-r9`'s detailed
+route was running at this commit. The table below still gives `top-r7`,
+the last top run through a whole sign-off. `signoff`'s power and IR checks cannot run at
 the top (a `tool:` row), so the own IR check stands in. RTL freeze is declared at commit
 1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
 section RTL freeze.
@@ -80,34 +87,41 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 ## What is open
 
 - `make signoff` has not run through both levels in one invocation. Its
-  parts have run on the current layouts: the partition's flow and whole
-  sign-off (`port-r11`), and for the top the flow to GDS (the ECO stage
-  with make's own command line for the stage), the whole `signoff run`,
-  `make own-checks` and `make scan-sim-top` on `top-r7`.
-- `top-r7`'s ECO route left 87 markers, 86 of them over the fourth register
-  file of the south band, whose pins face west into a narrow, crowded gap;
-  they are the LVS shorts (23) and DRC markers (16) of its sign-off run.
-  `top-r8` mirrors that register file and cleared the overflow there at
-  global route (592 to 358 overflow in all, hold -75.9 to -35.4 ps on the
-  estimate). Its detailed route, stopped once to leave the sign-off run
-  its memory, was running again at this commit.
-- `top-r7`'s hold: -61.8 ps at FF in the functional mode and -34.5 ps in
-  shift. The worst paths are captured through one branch of the top
-  register tree (`clkbuf_3_4_0_top_mc_clk_regs`), whose net reaches 16 leaf
-  buffers up to 85 um away (x plus y), six register-file clock buffers, a DFI balance
-  buffer and a dummy load, and the ECO's hold repair stopped at its area
-  limit. Splitting such branches by the project's own script is the next
-  change to the tree; in `top-r8` 23 leaf inputs read over the 320 ps slew
-  limit at global route.
-- `top-r7`'s setup: -112.3 ps in the scheduler's pick loop, which the
-  specification fixes to one `mc_clk` cycle, -48.6 ps on the south-row
-  `core5_wr_tready` output, and -183.9 ps in flat timing from
-  `core5_desc_data[86]` over the top's wire into the partition's descriptor
-  table, where the partition itself misses by 27.4 ps.
-- `mc_clk` skew over both levels: 155.6 ps at SS against 100 ps, from the
-  register files' read clocks (359.6 ps) to the DFI port registers
-  (515.3 ps). Slew: 35 pins over 320 ps at SS, worst a gate input driven
-  over 170 um from the west strip (687.9 ps).
+  parts have run: the partition's flow and whole sign-off (`port-r11`), for
+  the top the flow to GDS, the whole `signoff run`, `make own-checks` and
+  `make scan-sim-top` on `top-r7`, and on `top-r8` the flow to GDS, the
+  own checks, the scan simulation and sign-off's slack, electrical and lvs.
+- Routing: `top-r7`'s ECO route left 87 markers, 86 of them over the
+  fourth register file of the south band, whose pins faced west into a
+  narrow, crowded gap; they were the LVS shorts (23) and DRC markers (16) of
+  its sign-off run. `top-r8` mirrors that register file: 3 markers after its
+  ECO, one of them the single LVS short left (`_01635_` to `net20900`, M2).
+  Its DRC run had not ended at this commit.
+- Hold: `top-r7` missed by 61.8 ps at FF in the functional mode and by
+  34.5 ps in shift, captured through one branch of the top register tree
+  whose net reached 16 leaves up to 85 um away, six register-file clock
+  buffers, a DFI balance buffer and a dummy load. `top-r8`'s sign-off parts
+  read -4.0 ps at SS (met at FF) and -14.9 ps at SS in shift, the worst on
+  DFI read data inputs (`dfi_rddata[154]` and others) into the read capture
+  registers, which are clocked late among the DFI port registers. `top-r9` rebuilds the register trees above their leaves;
+  its hold at global route (-57.1 ps, 983 endpoints, estimate) is still to
+  be repaired by its ECO.
+- Setup: `top-r7` -112.3 ps and `top-r8` -128.1 ps in the scheduler's pick
+  loop, which the specification fixes to one `mc_clk` cycle; core-port
+  outputs -48.6 ps (`top-r7`, `core5_wr_tready`) and -60.9 ps (`top-r8`,
+  `core7_rd_tdata[46]`); flat timing -183.9 ps (`top-r7`) and -161.1 ps
+  (`top-r8`) from `core5_desc_data` into port 5's descriptor table,
+  where the partition itself misses by 27.4 ps. At global route `top-r9`
+  reads -63.8 ps into the open rows, against -92.6 ps in `top-r8`.
+- Clocks: `mc_clk` skew over both levels was 155.6 ps at SS in `top-r7` and
+  209.7 ps in `top-r8` against 100 ps. In `top-r8` it runs from a gated
+  read-return register (332.0 ps) to port 6's read FIFO macro (541.7 ps),
+  whose partition pin the trunk reaches at 290.3 ps against 202.6 to
+  269.8 ps for the others. `top-r8`'s `cfg_clk` insertion is 454.4 ps
+  against 420 ps, with one register hung straight on a wire net at
+  252.6 ps; `top-r9` rebuilds both register trees above their leaves. Slew: `top-r8` has 37 pins over 320 ps at SS, the worst
+  two inverters that an ECO slew repair had downsized on wire-load models
+  (taken out again, commit 86a8452), then 23 leaf inputs of those branches.
 - The partition's misses, each with its figure and cause in `signoff/pending`:
   setup -27.4 ps from a descriptor input through about ten gates and two
   hold buffers into the table's ready flop, whose clock arrives about 48 ps
@@ -125,12 +139,14 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   files read 2.79% and the top's cells 1.37%. `signoff`'s power and ir stop
   at the top on the specification's power entry for the 64x64 register
   files, which lie only inside the partitions (`tool:` rows, tried again on
-  `top-r7` with signoff 1.6d and the same stop).
+  `top-r7` with signoff 1.6d on 2026-12-27 and the same stop). `top-r8`'s
+  own check reads the same 8.40%.
 - `signoff`'s sdc check counts the top's core-port budgets from the
   partitions' clock pins, while the specification's 550 ps counts from the
   core clocks' registers about 265 ps behind them, so it fails on budgets
-  that the SDC writes from the partition's own view (`tool:` rows; the flat
-  timing check stands in).
+  that the SDC writes from the partition's own view (`tool:` rows, tried
+  again on `top-r7` on 2026-12-27 with the same result; the flat timing
+  check stands in).
 - Partition and top mutants survive whose change cannot be seen at the ports
   (*Verification figures*, section Mutant survivors); for the top's mutant 7
   that rests on the traces found, not on a proof.
@@ -170,7 +186,7 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit 92f5909 it passed in 27.5 minutes with four
+On a clean clone of commit 86a8452 it passed in CI_TIME minutes with four
 threads and an empty HOME, beside other runs. Other targets:
 
 | Target | What it does |
