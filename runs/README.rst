@@ -231,12 +231,12 @@ repeats exactly only at a fixed count.
      - 7,015.1 at global route, 7,163.9 final
    * - ``top-r8``
      - ``smc_top``, ``top-r7`` with the fourth register file of the south band in MY (commit 92f5909), ECO with the slew repair of a11c6d8, 8 threads
-     - GDS; sign-off's slack, electrical and lvs, own checks and scan simulation
+     - GDS; sign-off's slack, electrical, clocks, sdc, lvs and drc, own checks and scan simulation
      - -0.4 at placement, -87.0 after repair, -114.1 at global route after its repair (estimates); -123.8 routed (extracted); -128.1 in sign-off (SS)
      - -34,394 at global route (estimate); -29,650 in sign-off (SS, 459 endpoints)
      - -35.4 at global route (estimate), -53.8 routed; sign-off -4.0 at SS, met at FF (functional), -14.9 at SS in shift; 6,991 hold buffers (7.24% of 7,035.3 um2) final, 2,006 of them from the ECO
      - 358 (M6 147, M7 203)
-     - 9 markers after the detailed route and 3 after the ECO's; sign-off LVS 1 short; drc not ended at this commit
+     - 9 markers after the detailed route and 3 after the ECO's; sign-off: no DRC marker in the judged rules, LVS 1 short
      - 6,888.9 at global route, 7,035.3 final
    * - ``top-r9``
      - ``smc_top``, ``top-r8``'s placement with the register trees rebuilt (commit 9c9fa8e), 8 threads

@@ -32,8 +32,8 @@ fourth register file of the south band, where the LVS shorts and DRC
 markers lie too. A floorplan
 that mirrors that register file (`top-r8`, commit 92f5909) took the global
 route's overflow from 592 to 358, and its layout has 3 route markers after
-the ECO and 1 LVS short. Parts of its sign-off ran (slack, electrical,
-lvs): functional hold is met at FF and misses by 4.0 ps at SS, and shift
+the ECO, 1 LVS short and no DRC marker in sign-off's judged rules. Parts of
+its sign-off ran (slack, electrical, clocks, sdc, lvs, drc): functional hold is met at FF and misses by 4.0 ps at SS, and shift
 hold by 14.9 ps, on DFI read data inputs; setup reads -128.1 ps in the
 pick loop. The top's register trees are now rebuilt above their leaves by
 the project's own script (commit 9c9fa8e, `top-r9`): at global route that
@@ -90,13 +90,14 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   parts have run: the partition's flow and whole sign-off (`port-r11`), for
   the top the flow to GDS, the whole `signoff run`, `make own-checks` and
   `make scan-sim-top` on `top-r7`, and on `top-r8` the flow to GDS, the
-  own checks, the scan simulation and sign-off's slack, electrical and lvs.
+  own checks, the scan simulation and every sign-off part but routing,
+  power and ir (slack, electrical, clocks, sdc, lvs, drc).
 - Routing: `top-r7`'s ECO route left 87 markers, 86 of them over the
   fourth register file of the south band, whose pins faced west into a
   narrow, crowded gap; they were the LVS shorts (23) and DRC markers (16) of
   its sign-off run. `top-r8` mirrors that register file: 3 markers after its
-  ECO, one of them the single LVS short left (`_01635_` to `net20900`, M2).
-  Its DRC run had not ended at this commit.
+  ECO, one of them the single LVS short left (`_01635_` to `net20900`, M2),
+  and sign-off's DRC finds no marker in the rules it judges.
 - Hold: `top-r7` missed by 61.8 ps at FF in the functional mode and by
   34.5 ps in shift, captured through one branch of the top register tree
   whose net reached 16 leaves up to 85 um away, six register-file clock
