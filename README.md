@@ -90,8 +90,8 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   parts have run: the partition's flow and whole sign-off (`port-r11`), for
   the top the flow to GDS, the whole `signoff run`, `make own-checks` and
   `make scan-sim-top` on `top-r7`, and on `top-r8` the flow to GDS, the
-  own checks, the scan simulation and every sign-off part but routing,
-  power and ir (slack, electrical, clocks, sdc, lvs, drc).
+  own checks, the scan simulation and sign-off's slack, electrical,
+  clocks, sdc, lvs and drc.
 - Routing: `top-r7`'s ECO route left 87 markers, 86 of them over the
   fourth register file of the south band, whose pins faced west into a
   narrow, crowded gap; they were the LVS shorts (23) and DRC markers (16) of
