@@ -12,8 +12,8 @@ TOP_DIR := build/smc_top
 RTL_COMMON := rtl/common/smc_pkg.sv $(filter-out rtl/common/smc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 PORT_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv))
 TOP_RTL := $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
-VIEWS_TCL := flow/common/views.tcl flow/common/dont_use.tcl
-CORNERS_TCL := flow/common/corners.tcl flow/common/dont_use.tcl
+VIEWS_TCL := flow/common/views.tcl flow/common/flop_views.tcl flow/common/dont_use.tcl
+CORNERS_TCL := flow/common/corners.tcl flow/common/flop_views.tcl flow/common/dont_use.tcl
 
 # synthesis
 SYNTH_PERIOD_PS := 1000

@@ -1,6 +1,7 @@
 # Flat timing of the top with its eight partitions
 source flow/checks/timing.tcl
 set platform $::env(PLATFORM_DIR)
+source flow/common/flop_views.tcl
 set corner $::env(FLOW_CORNER)
 set mode $::env(CHECK_MODE)
 set tag [string tolower "flat_${corner}_${mode}"]
@@ -13,7 +14,7 @@ foreach vt {RVT LVT SLVT} {
   foreach {group stamp} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty [flop_view $vt $corner]
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib

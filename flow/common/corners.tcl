@@ -1,5 +1,6 @@
 # Slow and fast corners for repair
 set platform $::env(PLATFORM_DIR)
+source flow/common/flop_views.tcl
 suppress_message STA 1212
 define_corners ss ff
 
@@ -9,7 +10,7 @@ foreach {corner stamp} {ss SS ff FF} {
     foreach {group date} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${stamp}_nldm_${date}.lib.gz
     }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${stamp}_nldm_220123.lib
+    read_liberty -corner $corner [flop_view $vt $stamp]
   }
 
   # The register files have a typical view only, which the SDC derates by 10%.

@@ -1,5 +1,6 @@
 # Timing views of one corner
 set platform $::env(PLATFORM_DIR)
+source flow/common/flop_views.tcl
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 suppress_message STA 1212
 
@@ -8,7 +9,7 @@ foreach vt {RVT LVT SLVT} {
   foreach {group stamp} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty [flop_view $vt $corner]
 }
 
 # register file macros, typical view only
