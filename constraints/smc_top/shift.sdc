@@ -37,6 +37,11 @@ set_load 5.0 [get_ports dfi_* -filter "direction == output"]
 set_load 10.0 [get_ports {core*_desc_* core*_wr_* core*_rd_* axil_*} -filter "direction == output"]
 set_load 10.0 $scan_outputs
 
+# The partitions' timing views give their pins no slew limit, so the kit's
+# 320 ps applies to the whole design. Without it, repair left 105 partition
+# pins over 320 ps, up to 1.9 ns on scan_mode.
+set_max_transition 320.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
