@@ -238,14 +238,23 @@ repeats exactly only at a fixed count.
      - 358 (M6 147, M7 203)
      - 9 markers after the detailed route and 3 after the ECO's; sign-off: no DRC marker in the judged rules, LVS 1 short
      - 6,888.9 at global route, 7,035.3 final
+   * - ``port-r12``
+     - ``smc_port``, ``port-r11`` with the flop views of commit 882fcac from the floorplan, 8 threads
+     - GDS, whole ``signoff run``
+     - -29.2 (SS, extracted, sign-off)
+     - -30.8 (2 endpoints)
+     - +20.6 func SS, +2.6 func FF (own check), -3.3 shift SS (sign-off, 6 endpoints), met at FF; 1,956 hold buffers (6.31%)
+     - 0
+     - 0 router markers; sign-off drc pass
+     - 2,266.7
    * - ``top-r9``
      - ``smc_top``, ``top-r8``'s placement with the register trees rebuilt (commit 9c9fa8e), 8 threads
-     - global route; detailed route running at this commit
+     - detailed route, stopped by hand in its second round (5,502 violations at 80%) to free the machine for ``top-r10``
      - -38.3 after repair, -160.2 at global route after its repair (estimates)
      - -17,587 at global route (estimate, 506 endpoints)
      - -57.1 at global route (estimate); 4,346 hold buffers (4.62% of 6,864.5 um2)
      - 338
-     - not run
+     - 11,690 router violations after the first round
      - 6,864.5 at global route
 
 Records:
@@ -263,10 +272,11 @@ Records:
   hold ECO run to the end (``top-r4e``) with its sign-off run, the changes
   that those sign-off runs called for, the partition's tenth and eleventh
   passes, the top's sixth and seventh with the seventh's sign-off run, the
-  eighth with its ECO and parts of its sign-off, and the ninth, with the
-  register trees rebuilt, to global route.
+  eighth with its ECO and parts of its sign-off, the ninth, with the
+  register trees rebuilt, to global route, and the clock gates in the flow's
+  shift-mode timing with the partition's twelfth pass.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
-  partition (``port-r11``) and the top (``top-r7``), written by ``signoff run
+  partition (``port-r12``) and the top (``top-r7``), written by ``signoff run
   --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros

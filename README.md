@@ -11,11 +11,14 @@ buffers and the AXI4-Lite registers, around eight copies of the hardened partiti
 ![Routed partition, port-r11](runs/pictures/smc_port_r11_route.png)
 
 **Status: not signed off.** The partition `smc_port` is routed to GDS (run
-`port-r11`, with the partition RTL of commit f9ad19f, which later commits
+`port-r12`, with the partition RTL of commit f9ad19f, which later commits
 leave unchanged). Its whole `signoff run` passes every
 check but slack, which stays open on the rows of `signoff/pending`: setup
--27.4 ps on 5 endpoints (a descriptor input into the table's ready flop) and
-shift-mode hold -20.7 ps at SS (the scan input's port path and chain links).
+-29.2 ps on 2 endpoints (a descriptor input into the table's ready flop) and
+shift-mode hold -3.3 ps at SS on 6 endpoints (the same input into the load
+select registers). The flow now times the registers behind clock gates in
+shift mode as sign-off does (commit 882fcac), which took that hold miss from
+-20.7 ps on 58 endpoints (`port-r11`) to -3.3 ps.
 The top `smc_top` is routed to GDS as `top-r7` (RTL of commit e0a0b7b,
 `port-r11`'s views, the ECO stage of commit 4af86b6). Its whole sign-off
 run (2 h 46 min) passes 19 checks and is open on slack, slew,
@@ -46,10 +49,10 @@ section RTL freeze.
 
 ## Targets and results
 
-Partition figures come from `port-r11`: the RTL of commit f9ad19f, the flow
-of commit 4359cf0 from the floorplan and the ECO stage of commit 67072c0, at
-8 threads (`signoff run` in build/signoff/smc_port, recorded in
-`runs/signoff.csv`, and the own checks), with extracted parasitics. Top
+Partition figures come from `port-r12`: the RTL of commit f9ad19f and the
+flow of commit 882fcac, at 8 threads (`signoff run` in build/signoff/smc_port,
+recorded in `runs/signoff.csv`, and the own checks), with extracted
+parasitics. Top
 figures come from `top-r7`: the RTL of commit e0a0b7b and `port-r11`'s views,
 the flow of commit 67072c0 to routing and the ECO stage of commit 4af86b6, at
 8 threads (see *From placement to layout*). Timing, DRC, LVS and the other
@@ -63,20 +66,20 @@ e293f46 on the RTL of f9ad19f, which later commits leave unchanged.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | -27.4 ps, 5 endpoints (`desc_data[90]` into the descriptor table's ready flop) | -112.3 ps, 507 endpoints (the scheduler's pick loop, `u_scheduler.full[2]` into `open_row[10][2]`); core-port outputs -48.6 ps (`core5_wr_tready`); flat -183.9 ps (`core5_desc_data[86]` into the partition's descriptor table) |
-| Hold at SS and FF | met | functional +7.8 ps (SS), +0.9 ps (FF); shift -20.7 ps (SS, sign-off), 58 endpoints | functional met at SS, -15.0 ps at TT (44 endpoints), -61.8 ps at FF (489); shift -1.8 ps (SS, 1 endpoint), -34.5 ps (FF, 321); flat -77.3 ps at FF (functional) and -100.2 ps at SS (shift) |
+| Setup at SS, 5% OCV | met | -29.2 ps, 2 endpoints (`desc_data[89]` into the descriptor table's ready flop) | -112.3 ps, 507 endpoints (the scheduler's pick loop, `u_scheduler.full[2]` into `open_row[10][2]`); core-port outputs -48.6 ps (`core5_wr_tready`); flat -183.9 ps (`core5_desc_data[86]` into the partition's descriptor table) |
+| Hold at SS and FF | met | functional +20.6 ps (SS), +2.6 ps (FF); shift -3.3 ps (SS, sign-off), 6 endpoints, and -0.5 ps (TT, 1), +2.3 ps (FF) | functional met at SS, -15.0 ps at TT (44 endpoints), -61.8 ps at FF (489); shift -1.8 ps (SS, 1 endpoint), -34.5 ps (FF, 321); flat -77.3 ps at FF (functional) and -100.2 ps at SS (shift) |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 96.34% (bench), 90.9% estimated with every owed refresh paid |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.61% final) | 50.0% (51.83% final) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,339 final at STREAMS 12 | 52,207 own, final (2,033 of them added by the ECO) |
-| SLVT share | at most 35% | 2.0% | 8.41% final (938 cells swapped by the ECO) |
+| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.86% final) | 50.0% (51.83% final) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,482 final at STREAMS 12 | 52,207 own, final (2,033 of them added by the ECO) |
+| SLVT share | at most 35% | 2.58% | 8.41% final (938 cells swapped by the ECO) |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 329.6 ps, mc_clk 217.1 ps inside (SS) | flat, final, at SS: mc_clk 515.3 ps, cfg_clk 414.9 ps, core_clk of the south-row partitions 398.1 to 405.4 ps counted from the top's pin (north row 347.1 to 349.8 ps) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 59.7 ps at SS, 42.7 at TT, 33.8 at FF | mc_clk 155.6 ps at SS and 150.8 ps at FF over both levels (flat, final); 146.9 ps at TT (the level's own clock check) |
-| Hold buffers | under 8% of cell area | 1,807 buffers, 5.81% | 7,370 buffers, 7.50% final (2,013 of them from the ECO's hold repair, stopped at its area limit) |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 326.3 ps, mc_clk 220.3 ps inside (SS) | flat, final, at SS: mc_clk 515.3 ps, cfg_clk 414.9 ps, core_clk of the south-row partitions 398.1 to 405.4 ps counted from the top's pin (north row 347.1 to 349.8 ps) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 57.4 ps at SS, 40.0 at TT, 30.7 at FF | mc_clk 155.6 ps at SS and 150.8 ps at FF over both levels (flat, final); 146.9 ps at TT (the level's own clock check) |
+| Hold buffers | under 8% of cell area | 1,956 buffers, 6.31% | 7,370 buffers, 7.50% final (2,013 of them from the ECO's hold repair, stopped at its area limit) |
 | Routing | no violation | none; 0 global-route overflow | sign-off's routing check is open on the ECO route's 87 markers and 33 shorts, all but one marker over the fourth register file of the south band; 592 global-route overflow; 35 pins over the 320 ps slew limit at SS in sign-off (worst a gate input, 687.9 ps) |
 | DRC, LVS | clean | pass, pass | open: 16 markers in 3 rules that stock blocks do not break (M5.S.2, M6.S.2, V5.S.1-2-3), over the same register file (sign-off's deck on 234 of the die's 1,170 windows); LVS 23 shorts at the same place |
-| Static IR drop | 1% / 2% | 0.83% on VSS, 0.76% on VDD (sign-off) | 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.37% at the top's cells |
+| Static IR drop | 1% / 2% | 0.85% on VSS, 0.76% on VDD (sign-off) | 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.37% at the top's cells |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on the final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.8% |
 | Mutants caught | 85% all, 70% control | 86.7%, 75% | 86.7%, 90% |
@@ -87,7 +90,7 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 ## What is open
 
 - `make signoff` has not run through both levels in one invocation. Its
-  parts have run: the partition's flow and whole sign-off (`port-r11`), for
+  parts have run: the partition's flow and whole sign-off (`port-r12`), for
   the top the flow to GDS, the whole `signoff run`, `make own-checks` and
   `make scan-sim-top` on `top-r7`, and on `top-r8` the flow to GDS, the
   own checks, the scan simulation and sign-off's slack, electrical,
@@ -124,15 +127,14 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   two inverters that an ECO slew repair had downsized on wire-load models
   (taken out again, commit 86a8452), then 23 leaf inputs of those branches.
 - The partition's misses, each with its figure and cause in `signoff/pending`:
-  setup -27.4 ps from a descriptor input through about ten gates and two
-  hold buffers into the table's ready flop, whose clock arrives about 48 ps
-  ahead of the mean that the input budget counts from, and `rd_tready` into
-  the enables of the output beat at about -20 ps (level timing); shift-mode
-  hold at -20.7 ps (SS) on the scan input's port path and chain links, where
-  routing used up the 10 ps that the shift-mode repair keeps. A larger margin
-  at placement bought more than three times the buffers and spoiled routing
-  (`port-r7`), and a shift-mode pass in the ECO (`port-r9`, trial) cost
-  setup.
+  setup -29.2 ps from the descriptor input `desc_data[89]` through ten gates
+  and two upsized hold buffers into the table's ready flop, whose clock
+  arrives 49.4 ps ahead of the register that the input budget counts from;
+  shift-mode hold at -3.3 ps (SS) from the same input into the load select
+  registers, where routing used up the 10 ps that the shift-mode repair
+  keeps at placement. The ECO stage repairs functional hold only, and a
+  shift-mode pass in the ECO (`port-r9`, trial, before the flow timed the
+  gated registers) cost setup.
 - The top's static IR drop: the own check reads 8.40% on VDD at the
   partitions' terminals (`top-r7`), where OpenROAD's solver puts each
   partition's power on one node of each of its ten M5 supply pins, so the
