@@ -41,7 +41,14 @@ hold by 14.9 ps, on DFI read data inputs; setup reads -128.1 ps in the
 pick loop. The top's register trees are now rebuilt above their leaves by
 the project's own script (commit 9c9fa8e, `top-r9`): at global route that
 halved TNS and took the slew misses from 48 to 5. `top-r9`'s detailed
-route was running at this commit. The table below still gives `top-r7`,
+route was stopped in its second round to free the machine for `top-r10`,
+which adds the flop views, a 320 ps slew limit on the whole top that now
+covers the partitions' pins (commit cb4eab9), and `port-r12`'s views. At
+global route `top-r10` reads setup -187.2 ps (TNS -19,987 ps), overflow 405
+and 5.95% hold buffers, and of the 100 partition pins that were over
+320 ps only the eight `scan_mode` pins remain, a net held constant in both
+modes that the resizer does not repair. Its detailed route was running at
+this commit. The table below still gives `top-r7`,
 the last top run through a whole sign-off. `signoff`'s power and IR checks cannot run at
 the top (a `tool:` row), so the own IR check stands in. RTL freeze is declared at commit
 1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
@@ -107,16 +114,22 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   buffers, a DFI balance buffer and a dummy load. `top-r8`'s sign-off parts
   read -4.0 ps at SS (met at FF) and -14.9 ps at SS in shift, the worst on
   DFI read data inputs (`dfi_rddata[154]` and others) into the read capture
-  registers, which are clocked late among the DFI port registers. `top-r9` rebuilds the register trees above their leaves;
-  its hold at global route (-57.1 ps, 983 endpoints, estimate) is still to
-  be repaired by its ECO.
+  registers, which are clocked late among the DFI port registers, and
+  which the flow's shift-mode timing did not see until commit 882fcac.
+  `top-r10`'s shift-mode stage repairs them (468 endpoints, 775 buffers);
+  its hold at global route (-64.3 ps, 893 endpoints, estimate) is still to
+  be repaired by its ECO, which repairs functional hold only.
 - Setup: `top-r7` -112.3 ps and `top-r8` -128.1 ps in the scheduler's pick
   loop, which the specification fixes to one `mc_clk` cycle; core-port
   outputs -48.6 ps (`top-r7`, `core5_wr_tready`) and -60.9 ps (`top-r8`,
   `core7_rd_tdata[46]`); flat timing -183.9 ps (`top-r7`) and -161.1 ps
   (`top-r8`) from `core5_desc_data` into port 5's descriptor table,
-  where the partition itself misses by 27.4 ps. At global route `top-r9`
-  reads -63.8 ps into the open rows, against -92.6 ps in `top-r8`.
+  where the partition itself misses by 29.2 ps; the top's input buffer
+  there drove 37 fF over the north row, which the new slew limit repairs.
+  At global route `top-r10` reads -63.5 ps into the open rows (`top-r8`
+  -92.6 ps), and its worst path is the enable of port 0's output data
+  register in the read return (-187.2 ps), which placement pulled towards
+  port 0's pins in the north row.
 - Clocks: `mc_clk` skew over both levels was 155.6 ps at SS in `top-r7` and
   209.7 ps in `top-r8` against 100 ps. In `top-r8` it runs from a gated
   read-return register (332.0 ps) to port 6's read FIFO macro (541.7 ps),
