@@ -155,7 +155,8 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   files read 2.79% and the top's cells 1.37%. `signoff`'s power and ir stop
   at the top on the specification's power entry for the 64x64 register
   files, which lie only inside the partitions (`tool:` rows, tried again on
-  `top-r7` with signoff 1.6d on 2026-12-27 and the same stop). `top-r8`'s
+  the layouts of `top-r7` and `top-r8` with signoff 1.6d on 2026-12-27, with
+  the same stop). `top-r8`'s
   own check reads the same 8.40%.
 - `signoff`'s sdc check counts the top's core-port budgets from the
   partitions' clock pins, while the specification's 550 ps counts from the
