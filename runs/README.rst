@@ -258,12 +258,12 @@ repeats exactly only at a fixed count.
      - 6,864.5 at global route
    * - ``top-r10``
      - ``smc_top``, flow and constraints of cb4eab9 (flop views, 320 ps slew limit on the design), ``port-r12``'s views, 8 threads
-     - global route; detailed route running at this commit
+     - detailed route, in its fourth round at this commit (17,212, 2,716 and 1,896 violations after the first three)
      - -34.4 after repair, -187.2 at global route after its repair (estimates)
      - -19,987 at global route (estimate, 615 endpoints)
      - -64.3 at global route (estimate, 893 endpoints); 5,794 hold buffers (5.95% of 7,104.0 um2)
      - 405 (M6 184, M7 173)
-     - not run
+     - detailed route not finished
      - 7,104.0 at global route
 
 Records:

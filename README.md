@@ -47,8 +47,8 @@ covers the partitions' pins (commit cb4eab9), and `port-r12`'s views. At
 global route `top-r10` reads setup -187.2 ps (TNS -19,987 ps), overflow 405
 and 5.95% hold buffers, and of the 100 partition pins that were over
 320 ps only the eight `scan_mode` pins remain, a net held constant in both
-modes that the resizer does not repair. Its detailed route was running at
-this commit. The table below still gives `top-r7`,
+modes that the resizer does not repair. Its detailed route was in its
+fourth round at this commit (1,896 violations after the third). The table below still gives `top-r7`,
 the last top run through a whole sign-off. `signoff`'s power and IR checks cannot run at
 the top (a `tool:` row), so the own IR check stands in. RTL freeze is declared at commit
 1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
