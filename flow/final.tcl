@@ -51,6 +51,11 @@ if {$design eq "smc_top"} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/9_final.spef
 
+# Time with the extracted parasitics, which the timer does not take from the
+# extraction itself. Without them the report below read +49.1 ps of setup at
+# the top where the level check read -153.9 ps (top-r10).
+read_spef $out/9_final.spef
+
 # Report slow-corner timing of the functional mode on the extracted layout.
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc

@@ -65,20 +65,25 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # buffer_ports skips inputs under case analysis, so scan_en, which reaches
 # every scan flop, gets its port buffer here. Left on the port, its net drove
-# 65 scan enables at 433 ps of slew (port-r10).
-set bterm [$block findBTerm scan_en]
-set port_net [$bterm getNet]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] input_scan_en]
-set buffered [odb::dbNet_create $block net_input_scan_en]
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $buffered
+# 65 scan enables at 433 ps of slew (port-r10). At the top, scan_mode reaches
+# the eight partitions, and left on its port it slewed up to 1.8 ns there
+# (top-r10).
+set held_ports [expr {$design eq "smc_top" ? {scan_en scan_mode} : {scan_en}}]
+foreach port $held_ports {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] input_$port]
+  set buffered [odb::dbNet_create $block net_input_$port]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm Y] connect $buffered
-set box [[lindex [$bterm getBPins] 0] getBBox]
-$buffer setLocation [$box xMin] [$box yMin]
-$buffer setPlacementStatus PLACED
 
 # Hold the port buffers that stand in a soft blockage at their pins during
 # global placement, which would move them out of it. Legalization, which

@@ -17,6 +17,13 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+
+# The partitions' timing views give their pins no slew limit, so hold the top
+# to the kit's 320 ps here too, or scan_mode, which both modes hold constant,
+# reaches them unrepaired.
+if {$design eq "smc_top"} {
+  set_max_transition 320.0 [current_design]
+}
 repair_design -slew_margin 30 -cap_margin 20
 foreach net $clock_nets {
   $net setDoNotTouch 0

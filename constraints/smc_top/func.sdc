@@ -47,7 +47,7 @@ set_load 10.0 [get_ports axil_* -filter "direction == output"]
 set_load 10.0 [get_ports {scan_out[*]}]
 
 # The partitions' timing views give their pins no slew limit, so the kit's
-# 320 ps applies to the whole design. Without it, repair left 105 partition
+# 320 ps applies to the whole design. Without it, repair left 100 partition
 # pins over 320 ps, up to 1.9 ns on scan_mode.
 set_max_transition 320.0 [current_design]
 

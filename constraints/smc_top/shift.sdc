@@ -38,7 +38,7 @@ set_load 10.0 [get_ports {core*_desc_* core*_wr_* core*_rd_* axil_*} -filter "di
 set_load 10.0 $scan_outputs
 
 # The partitions' timing views give their pins no slew limit, so the kit's
-# 320 ps applies to the whole design. Without it, repair left 105 partition
+# 320 ps applies to the whole design. Without it, repair left 100 partition
 # pins over 320 ps, up to 1.9 ns on scan_mode.
 set_max_transition 320.0 [current_design]
 
