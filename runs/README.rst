@@ -257,14 +257,23 @@ repeats exactly only at a fixed count.
      - 11,690 router violations after the first round
      - 6,864.5 at global route
    * - ``top-r10``
-     - ``smc_top``, flow and constraints of cb4eab9 (flop views, 320 ps slew limit on the design), ``port-r12``'s views, 8 threads
-     - detailed route, in its fourth round at this commit (17,212, 2,716 and 1,896 violations after the first three)
-     - -34.4 after repair, -187.2 at global route after its repair (estimates)
-     - -19,987 at global route (estimate, 615 endpoints)
-     - -64.3 at global route (estimate, 893 endpoints); 5,794 hold buffers (5.95% of 7,104.0 um2)
+     - ``smc_top``, flow and constraints of cb4eab9 (flop views, 320 ps slew limit on the design), ``port-r12``'s views, 8 threads to global route, 14 threads from the detailed route on
+     - GDS, whole ``signoff run``, own checks and scan simulation
+     - -34.4 after repair, -187.2 at global route after its repair (estimates); -168.6 routed, -150.9 after the ECO's swaps (extracted route); -153.9 in sign-off (SS)
+     - -19,987 at global route (estimate, 615 endpoints); -21,820 in sign-off (SS, 499 endpoints)
+     - -64.3 at global route (estimate), -81.3 routed; sign-off -21.8 at SS and -61.6 at FF (functional), -13.1 at SS and -48.2 at FF in shift; 7,432 hold buffers (7.50% of 7,224.1 um2) final, 1,638 of them from the ECO
      - 405 (M6 184, M7 173)
-     - detailed route not finished
-     - 7,104.0 at global route
+     - 7 markers after the detailed route and none after the ECO's; sign-off routing, DRC and LVS pass
+     - 7,104.0 at global route, 7,224.1 final
+   * - ``top-r11`` trials
+     - ``smc_top``, ``top-r10``'s floorplan with the read return's output registers held in the south band; then the ``scan_mode`` port buffer and the top's slew limit ahead of the first repair, 8 threads
+     - placement (regions: stopped with GPL-0304; held registers: rejected); repair for the second
+     - -287.9 at placement with the registers held (``top-r10``: -0.9); -32.9 after repair for the second (``top-r10``: -34.1)
+     - -141,022 at placement with the registers held (``top-r10``: -3.8)
+     - +4.7 functional and +9.5 in shift after the repair stage (estimates)
+     - not run
+     - not run
+     - not recorded
 
 Records:
 
@@ -282,10 +291,12 @@ Records:
   that those sign-off runs called for, the partition's tenth and eleventh
   passes, the top's sixth and seventh with the seventh's sign-off run, the
   eighth with its ECO and parts of its sign-off, the ninth, with the
-  register trees rebuilt, to global route, and the clock gates in the flow's
-  shift-mode timing with the partition's twelfth pass.
+  register trees rebuilt, to global route, the clock gates in the flow's
+  shift-mode timing with the partition's twelfth pass, the top's tenth with its
+  whole sign-off run, and the trials of holding the read return's registers
+  in the south band.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
-  partition (``port-r12``) and the top (``top-r7``), written by ``signoff run
+  partition (``port-r12``) and the top (``top-r10``), written by ``signoff run
   --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros

@@ -18,15 +18,15 @@ smc_port,wire_length_um,114609
 smc_top,bench_cycles,40213
 smc_top,bench_dfi_read_busy_pct,96.34
 smc_top,bench_thrash_read_busy_pct,98.92
-smc_top,cell_area_um2,6760.54
+smc_top,cell_area_um2,6820.8
 smc_top,core_area_um2,111589
 smc_top,die_area_um2,113050
 smc_top,excepted_endpoints,48
 smc_top,exceptions,9
-smc_top,hold_slack_ns,-0.061787
+smc_top,hold_slack_ns,-0.061605
 smc_top,max_delays_ns,1
 smc_top,period_ns,1.06667
-smc_top,setup_slack_ns,-0.112336
+smc_top,setup_slack_ns,-0.1539
 smc_top,synth_cells,34515
-smc_top,timed_endpoints,28774
-smc_top,wire_length_um,1.30263e+06
+smc_top,timed_endpoints,28758
+smc_top,wire_length_um,1.30535e+06
