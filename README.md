@@ -176,9 +176,10 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the latency bench and the four-state check, the partition's flow through
 placement with its floorplan check, and `signoff run --early` at both levels.
-On a clean clone of commit edd4f3b it passed in 26.0 minutes with four
-threads and an empty HOME, beside a detailed route at 8 threads; later
-commits change only the README and runs/. Other targets:
+On a clean clone with the flow of commit 66eed52 it passed in 27.1 minutes
+with an empty HOME, beside a repair stage at 8 threads and the top's
+sign-off run; later commits change only the README, runs/ and
+signoff/pending. Other targets:
 
 | Target | What it does |
 |---|---|
