@@ -326,9 +326,10 @@ safe timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in ``mc_clk`` cycles.
      - [4N+3:4N]
      - credits of port N per round; 0 counts as 1. Each column command of
        the port spends one. A round ends, and every port gets its credits
-       again, in the cycle after no port that has a request waiting (in its
-       head slot, or at the head of its queue while the slot is empty) has
-       credit left.
+       again, in the cycle after no port that has a page hit waiting in its
+       head slot, or a request at the head of its queue while the slot is
+       empty, has credit left. A head that waits for a row change does not
+       hold the round open.
      - 1 each
      - RW
    * - 0x010

@@ -475,10 +475,12 @@ module smc_scheduler
   assign search = (|ahead) ? ahead : candidates;
   assign chosen = first_of(search) & {PORTS{~take_refresh}};
 
-  // A round of weight credits ends once no port with a request waiting has
+  // A round of weight credits ends once no port with a page hit waiting has
   // credit left. The slot of a port is empty for a cycle after its pick while
   // the next head is on its way, so the head at the partition counts as well.
-  assign waiting = full | mem_req_valid;
+  // A head that waits for a row change spends no credit until its row is open,
+  // and would otherwise hold the round open for the other ports.
+  assign waiting = (full & hit) | (~full & mem_req_valid);
   assign reload_credit = ~(|(has_weight_credit & waiting));
 
   // decode the pick
