@@ -315,6 +315,9 @@ if {$design eq "smc_port"} {
   # face it, so that its pin logic sits in the centre. Facing west, that logic
   # filled the gap behind it, and the nets between the gap and the centre
   # crossed the macro on M6 alone (top-r7: 592 overflow, 107 route markers).
+  # A return macro also ends the centre on the east. A staging macro there put
+  # its write multiplexers into the east end of the centre, the densest part of
+  # the band (top-r12: 769 overflow, most of it west of that macro on M6).
   set stage_macros {}
   set return_macros {}
   foreach inst [macros_of fakeregfile_128x64] {
@@ -331,8 +334,11 @@ if {$design eq "smc_port"} {
   set west_start [expr {$keepout + $::env(DFI_PIN_GAP_UM)}]
   set macro_pitch [expr {($centre - $centre_width / 2.0 - $west_start) / 4.0}]
   set order {}
-  foreach stage $stage_macros return $return_macros {
+  foreach stage [lrange $stage_macros 0 1] return [lrange $return_macros 0 1] {
     lappend order $stage $return
+  }
+  foreach stage [lrange $stage_macros 2 3] return [lrange $return_macros 2 3] {
+    lappend order $return $stage
   }
   foreach inst $order index {0 1 2 3 4 5 6 7} {
     if {$index < 4} {
