@@ -114,7 +114,7 @@ descriptors would take longer than the measurement to drain.
 four at a time, each with a window of 54,000 cycles. It prints a line for each
 layout as it ends and then the lowest figure, and it fails when any layout
 fails. ``make ci`` and ``make signoff`` run it. The ``workload`` run measures
-the lowest layout (``WORKLOAD_LAYOUT``, now 8) in the same way and prints
+the lowest layout (``WORKLOAD_LAYOUT``, now 20) in the same way and prints
 ``FIGURE dfi_read_busy_pct``, which sign-off reports as
 ``bench_dfi_read_busy_pct``, so the goal's figure is the lowest of the 24.
 ``make throughput`` also fails when another layout reads lower than that one
@@ -139,7 +139,11 @@ twelve sign-off runs share.
 ``make throughput`` ended ``THROUGHPUT FAIL`` on the RTL of commit 1d2e8f4,
 with a lowest figure of 55.66% and 9 layouts below 87.5%, and ``THROUGHPUT
 PASS`` on the RTL of commit 55c7a0e, with a lowest figure of 88.49% at layout
-8 (50 s at four processes). Every window owed 7 refreshes at both ends:
+8 (50 s at four processes). On the RTL of commit ed26183, whose credit rounds
+end on the ports' waiting page hits, it read 88.73% at its lowest, at layout 20,
+and ``WORKLOAD_LAYOUT`` moved from 8 to 20 after the check failed with ``the
+workload run measures layout 8, not the lowest``. Every window owed 7
+refreshes at both ends:
 
 .. list-table::
    :header-rows: 1
@@ -149,125 +153,150 @@ PASS`` on the RTL of commit 55c7a0e, with a lowest figure of 88.49% at layout
      - Busy, 1d2e8f4
      - Busy cycles and window, 55c7a0e
      - Busy, 55c7a0e
+     - Busy, ed26183
    * - 0
      - 0x1000_0000
      - 84.96% (fail)
      - 44,601 of 49,733
      - 89.68%
+     - 89.19%
    * - 1
      - 0x1000_1000
      - 60.28% (fail)
      - 48,255 of 53,999
      - 89.36%
+     - 89.41%
    * - 2
      - 0x1000_2000
      - 65.60% (fail)
      - 48,229 of 53,999
      - 89.31%
+     - 89.29%
    * - 3
      - 0x1000_3000
      - 87.76% (pass)
      - 48,277 of 53,999
      - 89.40%
+     - 89.23%
    * - 4
      - 0x1000_4000
      - 87.69% (pass)
      - 48,200 of 53,999
      - 89.26%
+     - 90.18%
    * - 5
      - 0x1000_5000
      - 79.62% (fail)
      - 48,054 of 53,999
      - 88.99%
+     - 89.71%
    * - 6
      - 0x1000_6000
      - 87.20% (fail)
      - 48,106 of 53,999
      - 89.09%
+     - 89.70%
    * - 7
      - 0x1000_7000
      - 87.53% (pass)
      - 48,035 of 53,999
      - 88.96%
+     - 89.79%
    * - 8
      - 0x1000_8000
      - 88.66% (pass)
      - 47,785 of 53,999
      - 88.49%
+     - 89.32%
    * - 9
      - 0x1000_9000
      - 87.95% (pass)
      - 48,128 of 53,999
      - 89.13%
+     - 88.81%
    * - 10
      - 0x1000_A000
      - 88.77% (pass)
      - 48,259 of 53,999
      - 89.37%
+     - 88.99%
    * - 11
      - 0x1000_B000
      - 88.67% (pass)
      - 48,312 of 53,999
      - 89.47%
+     - 88.79%
    * - 12
      - 0x1000_C000
      - 88.16% (pass)
      - 47,915 of 53,999
      - 88.73%
+     - 89.28%
    * - 13
      - 0x1000_D000
      - 55.66% (fail)
      - 47,978 of 53,999
      - 88.85%
+     - 89.48%
    * - 14
      - 0x1000_E000
      - 74.58% (fail)
      - 48,109 of 53,999
      - 89.09%
+     - 89.50%
    * - 15
      - 0x1000_F000
      - 75.47% (fail)
      - 48,216 of 53,999
      - 89.29%
+     - 89.59%
    * - 16
      - 0xD724_5340
      - 88.01% (pass)
      - 47,893 of 53,999
      - 88.69%
+     - 89.31%
    * - 17
      - 0xEA5C_E300
      - 88.46% (pass)
      - 48,289 of 53,999
      - 89.43%
+     - 89.07%
    * - 18
      - 0x88BF_DB00
      - 88.96% (pass)
      - 48,342 of 53,999
      - 89.52%
+     - 88.77%
    * - 19
      - 0xFE69_3C80
      - 88.26% (pass)
      - 48,081 of 53,999
      - 89.04%
+     - 89.44%
    * - 20
      - 0x5A30_4E00
      - 63.23% (fail)
      - 48,178 of 53,999
      - 89.22%
+     - 88.73%
    * - 21
      - 0x7E78_1300
      - 88.94% (pass)
      - 48,301 of 53,999
      - 89.45%
+     - 89.36%
    * - 22
      - 0x38C1_7700
      - 88.59% (pass)
      - 48,331 of 53,999
      - 89.50%
+     - 89.25%
    * - 23
      - 0x2BE9_9540
      - 87.58% (pass)
      - 48,236 of 53,999
+     - 89.33%
      - 89.33%
 
 On commit 1d2e8f4 each failing layout stopped on a line such as::

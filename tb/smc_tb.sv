@@ -30,7 +30,7 @@ module smc_tb;
   // The workload run measures the layout that make throughput finds lowest,
   // so that the goal's figure is the lowest one. That target fails when
   // another layout reads lower.
-  localparam int WORKLOAD_LAYOUT = 8;
+  localparam int WORKLOAD_LAYOUT = 20;
 
   string test_name;
   int seed = 0;
