@@ -139,11 +139,12 @@ twelve sign-off runs share.
 ``make throughput`` ended ``THROUGHPUT FAIL`` on the RTL of commit 1d2e8f4,
 with a lowest figure of 55.66% and 9 layouts below 87.5%, and ``THROUGHPUT
 PASS`` on the RTL of commit 55c7a0e, with a lowest figure of 88.49% at layout
-8 (50 s at four processes). On the RTL of commit ed26183, whose credit rounds
-end on the ports' waiting page hits, it read 88.73% at its lowest, at layout 20,
-and ``WORKLOAD_LAYOUT`` moved from 8 to 20 after the check failed with ``the
-workload run measures layout 8, not the lowest``. Every window owed 7
-refreshes at both ends:
+8 (50 s at four processes), where every window owed 7 refreshes at both
+ends. On the RTL of commit ed26183, whose credit rounds end on the ports'
+waiting page hits, it read 88.73% at its lowest, at layout 20, and
+``WORKLOAD_LAYOUT`` moved from 8 to 20 after the check failed with ``the
+workload run measures layout 8, not the lowest``. The windows of that run
+were not recorded:
 
 .. list-table::
    :header-rows: 1
