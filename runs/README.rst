@@ -285,13 +285,22 @@ repeats exactly only at a fixed count.
      - not recorded
    * - ``top-r12``
      - ``smc_top``, the mended RTL of commit cd6feaf, ``port-r13``'s views, flow and constraints of 66eed52, 8 threads to global route, 14 threads from the detailed route on
-     - GDS; own database checks; no sign-off run
+     - GDS; own database checks; sign-off without drc, lvs and the function checks: FAIL on routing and clock slew
      - -90.2 at placement, -101.3 after repair, -185.5 at global route after its repair (estimates); -186.0 routed, -175.4 in the final stage (extracted)
      - -20,200 at placement (estimate)
      - -32.8 at global route (estimate), -43.8 routed, +24.4 at SS in the final stage (functional); 7,301 hold buffers (7.07% of 7,522.9 um2) final, 1,716 of them from the ECO
      - 769 (M6 376, M4 170)
      - 240 markers after the detailed route, 227 after the ECO's (146 on M6)
      - 7,522.9 final
+   * - ``top-r13``
+     - ``smc_top``, RTL of commit ed26183, a return macro at each end of the centre, 8 threads; the same RTL on ``top-r12``'s floorplan at 6 threads
+     - global route (stopped in its repair); placement for the second
+     - -358.1 at placement, -293.5 after repair, -741.2 at global route after its repair; -438.2 at placement for the second (estimates)
+     - -148,400 at placement; -186,100 for the second (estimates)
+     - +3.9 functional and +9.8 in shift after the repair stage (estimates)
+     - 421 (M6 176, M4 82)
+     - not run
+     - not recorded
 
 Records:
 
