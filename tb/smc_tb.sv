@@ -2308,6 +2308,39 @@ module smc_tb;
     check_change_tally("RL and WL changes", 1, 0);
   endtask
 
+  // stride-0 reads of one port, topped up until the generators stop
+  task automatic spawn_fixed_reads(int port, logic [31:0] address, int count);
+    traffic_running++;
+    fork
+      begin
+        core_control c = core(port);
+        while (!traffic_stop && !finished) begin
+          if (c.descriptors.size() < 2) begin
+            c.push(address, 32'd0, count, 0, 0);
+          end
+          mc_wait(16);
+        end
+        traffic_running--;
+      end
+    join_none
+  endtask
+
+  // RD16 of each port over a window, one burst address per port
+  task automatic count_port_reads(logic [31:0] addresses[8], int window, output int count[8], output int total);
+    u_dram.read_log_cycle.delete();
+    u_dram.read_log_address.delete();
+    u_dram.log_reads = 1;
+    mc_wait(window);
+    u_dram.log_reads = 0;
+    total = 0;
+    for (int p = 0; p < 8; p++) begin
+      longint issued[$];
+      port_read_cycles(addresses[p][31:6], 1, issued);
+      count[p] = issued.size();
+      total += count[p];
+    end
+  endtask
+
   // Each port streams page-hit reads to a bank of its own, so the eight heads
   // are equals and always wait. T_CCD_L 2 takes the bank groups out of the
   // count, and T_REFI 4095 with REF_POSTPONE 15 keeps refresh out of it. A
@@ -2339,44 +2372,21 @@ module smc_tb;
     reg_write(WEIGHTS, sets[0]);
     enable_ports();
 
-    // one stride-0 stream per port, topped up until the generators stop
+    // one stride-0 stream per port on bank n
     for (int p = 0; p < 8; p++) begin
-      automatic int port = p;
       addresses[p] = 32'h0900_0000 + 32'(p << 12);
-      traffic_running++;
-      fork
-        begin
-          core_control c = core(port);
-          while (!traffic_stop && !finished) begin
-            if (c.descriptors.size() < 2) begin
-              c.push(addresses[port], 32'd0, 64, 0, 0);
-            end
-            mc_wait(16);
-          end
-          traffic_running--;
-        end
-      join_none
+      spawn_fixed_reads(p, addresses[p], 64);
     end
     mc_wait(300);
 
     foreach (sets[s]) begin
       int weight_sum = 0;
-      int total = 0;
+      int total;
       int count[8];
       reg_write(WEIGHTS, sets[s]);
       mc_wait(200);
-
-      // count the RD16 of each port over the window
-      u_dram.read_log_cycle.delete();
-      u_dram.read_log_address.delete();
-      u_dram.log_reads = 1;
-      mc_wait(window);
-      u_dram.log_reads = 0;
+      count_port_reads(addresses, window, count, total);
       for (int p = 0; p < 8; p++) begin
-        longint issued[$];
-        port_read_cycles(addresses[p][31:6], 1, issued);
-        count[p] = issued.size();
-        total += count[p];
         weight_sum += sets[s][4*p +: 4] == 0 ? 1 : int'(sets[s][4*p +: 4]);
       end
 
@@ -2405,6 +2415,89 @@ module smc_tb;
     stop_traffic();
     stop_descriptors();
     wait_quiet("weighted shares", 8000.0);
+
+    // Ports 2 and 3 read rows 0x0901 and 0x0902 of bank 9, and the other six
+    // keep their banks, with ports 0 and 1 at weight 4. At AGE_LIMIT 256 the
+    // row of bank 9 is held 256 cycles for the port that opened it on expiry,
+    // so it changes about every 290 cycles, 13 times in a window of 4,000
+    // cycles. One of ports 2 and 3 always waits for its row and stays out of
+    // the round, which then holds 13 credits, so a heavy port takes 4/13 of the
+    // RD16. Only the cycles around each row change differ. From PRE to ACT
+    // neither port has a page hit (4/12), and for T_RCD after the ACT the new
+    // head holds the round open while it is not ready, so the six ready ports
+    // share those 9 column slots by round robin (1/6 at worst). That moves a
+    // heavy port's count by at most 3% below or 1% above its share, and the 10%
+    // of the first case leaves the rest for credits lost to late heads. A round
+    // held open through the whole wait gives a heavy port about half its share.
+    begin
+      logic [31:0] weights = 32'h1111_1144;
+      int weight_sum = 0;
+      int total;
+      int count[8];
+      int row_changes = 0;
+      int shared_window = 4000;
+      int row_change_minimum = shared_window / 600;
+      real expected;
+
+      $display("[%0.1f ns] WEIGHTS %08h, AGE_LIMIT 256: ports 2 and 3 share bank 9", $realtime, weights);
+      if (watchdog_ns < $realtime + 12000.0) watchdog_ns = $realtime + 12000.0;
+      reg_write(AGE_LIMIT, 32'd256);
+      reg_write(WEIGHTS, weights);
+      addresses[2] = 32'h0901_8000;
+      addresses[3] = 32'h0902_b000;
+      for (int p = 0; p < 8; p++) begin
+        spawn_fixed_reads(p, addresses[p], 16);
+      end
+      mc_wait(800);
+
+      // count the RD16 and the ACT-1 to bank 9, whose bank field is BA0, BA1, BG0, BG1
+      fork
+        count_port_reads(addresses, shared_window, count, total);
+        repeat (shared_window) begin
+          @(posedge mc_clk);
+          if (dfi_cs && dfi_address[2:0] == 3'b111 && {dfi_address[8], dfi_address[7], dfi_address[10], dfi_address[9]} == 4'd9) begin
+            row_changes++;
+          end
+        end
+      join
+
+      // the round counts one of ports 2 and 3
+      for (int p = 0; p < 8; p++) begin
+        if (p != 3) weight_sum += weights[4*p +: 4] == 0 ? 1 : int'(weights[4*p +: 4]);
+      end
+      expected = real'(total) * real'(weights[3:0]) / real'(weight_sum);
+      for (int p = 0; p < 8; p++) begin
+        $display("[%0.1f ns] WEIGHTS %08h, bank 9 shared: port %0d weight %0d, %0d of %0d RD16",
+                 $realtime, weights, p, weights[4*p +: 4], count[p], total);
+      end
+      $display("[%0.1f ns] bank 9 shared: %0d row changes in %0d cycles, ports 0 and 1 expected %0.1f RD16 each (%0d/%0d)",
+               $realtime, row_changes, shared_window, expected, weights[3:0], weight_sum);
+
+      // Judge the row changes as well as the shares. With ports 2 and 3 on
+      // banks of their own the heavy share is 4/14, inside the band, so the
+      // window must also hold one row change of bank 9 per 600 cycles, about
+      // half the rate of the held row.
+      if (row_changes < row_change_minimum) begin
+        fail($sformatf("bank 9 shared: %0d row changes in %0d cycles, expected %0d or more", row_changes, shared_window, row_change_minimum));
+      end
+      if (total < shared_window / 8) begin
+        fail($sformatf("bank 9 shared: only %0d RD16 of eight waiting ports in %0d cycles", total, shared_window));
+      end
+      misses = "";
+      for (int p = 0; p < 2; p++) begin
+        if (real'(count[p]) < 0.9 * expected || real'(count[p]) > 1.1 * expected) begin
+          misses = {misses, $sformatf(" port %0d %0d (expected %0.1f)", p, count[p], expected)};
+        end
+      end
+      if (misses != "") begin
+        fail($sformatf("WEIGHTS %08h, bank 9 shared: RD16 of %0d in %0d cycles off the weighted share by more than 10%%:%s",
+                       weights, total, shared_window, misses));
+      end
+
+      stop_traffic();
+      stop_descriptors();
+      wait_quiet("bank 9 shared", 8000.0);
+    end
   endtask
 
   // run control
