@@ -380,9 +380,16 @@ a register change and the gate of ``mc_rst_n`` on the core ports.
        37 (4/13). When port 2's row opens and its credit is spent, the round
        ends and port 3's next head is the row miss with fresh credit, so
        while two ports share a bank the rounds hardly end and WEIGHTS has
-       almost no effect on any port. The share check of ``+test=regs`` uses
-       banks of their own and cannot see this.
+       almost no effect on any port. The share check of ``+test=registers``
+       used banks of their own and could not see this.
      - medium
-     - open
-     - Not run. A ``+test=regs`` share case with two ports on one bank and
-       six on banks of their own.
+     - Fixed after RTL freeze. A round now ends in the cycle after no port
+       that has a page hit waiting in its head slot, or a request at the head
+       of its queue while the slot is empty, has credit left. A head that
+       waits for a row change no longer holds the round open. The
+       interface's WEIGHTS row and the plan's scheduler rules say so.
+     - ``+test=registers`` (ports 2 and 3 on rows 0x0901 and 0x0902 of bank
+       9, the other six on banks of their own, 13 row changes in 4,000
+       cycles): ports 0 and 1 took 603 of 1,987 RD16 each against 611.4
+       (4/13), pass. On the scheduler of commit d49a326 they took 298 of
+       1,980 each, and the run failed.

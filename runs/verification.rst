@@ -309,40 +309,64 @@ port's count here, and the rest allows a credit lost now and then to a head
 that arrives late. A heavy port held to the share of a weight-1 port misses by
 about 20% in the mixed set and by 44% to 66% in the others.
 
-Both cases fail on the RTL of this commit:
+A fifth share case then puts ports 2 and 3 on rows 0x0901 and 0x0902 of bank 9
+and the other six on banks of their own, with ``WEIGHTS`` 0x1111_1144 and
+``AGE_LIMIT`` 256. A head that waits for its row change holds no round open,
+so each of ports 0 and 1 must take 4/13 of the RD16 in 4,000 cycles within
+10%. The window must also hold at least six activates of bank 9 on DFI,
+because with ports 2 and 3 on banks of their own the heavy share would be
+4/14, inside the band. On the RTL of this commit ports 0 and 1 took 603 of
+1,987 RD16 each against 611.4, with 13 row changes, and with
+``rtl/top/smc_scheduler.sv`` of commit d49a326 they took 298 of 1,980 each
+against 609.2.
+
+The one-bank case and the four equal-bank sets failed on the RTL of commit
+1d2e8f4, before the scheduler mends, and pass on the RTL of this commit:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Limit
+     - RTL of 1d2e8f4
      - RTL of this commit
    * - eight rows of bank 3, 512 reads
      - 64 activates, 8,000 cycles
      - 130 activates and 188 of 512 RD16 after 8,000 cycles
+     - 9 activates, 512 RD16 in 2,694 cycles
    * - ``WEIGHTS`` 0x1111_1211 (port 2 at 2)
      - port 2 666.7 of 3,000 RD16, the others 333.3
      - 375 for every port
+     - port 2 666, the others 333 or 334
    * - ``WEIGHTS`` 0x1131_1111 (port 5 at 3)
      - port 5 900.0 of 3,000, the others 300.0
      - 375 for every port
+     - port 5 900, the others 300
    * - ``WEIGHTS`` 0x1111_1114 (port 0 at 4)
      - port 0 1,090.9 of 3,000, the others 272.7
      - 375 for every port
+     - port 0 1,092, the others 272 or 273
    * - ``WEIGHTS`` 0x0111_2234 (4, 3, 2, 2, 1, 1, 1, 0)
      - 800.0, 600.0, 400.0, 400.0 and 200.0 for ports 4 to 7
      - 644, 644, 428, 428 and 214 for ports 4 to 7 (port 0 off by 19.5%)
+     - 800, 600, 400, 400 and 200 for ports 4 to 7
 
-The bench stops on lines such as::
+The bench stops on lines such as these, the last from the scheduler of commit
+d49a326::
 
    ERROR at 25895.739 ns: one-bank rows: 130 activates for 188 reads of eight rows, limit 64
    ERROR at 25895.739 ns: one-bank rows: 188 of 512 reads issued and 324 bursts outstanding after 8000 cycles
    ERROR at 31493.305 ns: WEIGHTS 01112234: RD16 of 3000 in 6000 cycles off the weighted share by more than 10%: port 0 644 (expected 800.0)
+   ERROR at 42242.849 ns: WEIGHTS 11111144, bank 9 shared: RD16 of 1980 in 4000 cycles off the weighted share by more than 10%: port 0 298 (expected 609.2) port 1 298 (expected 609.2)
 
 A copy of the bench that counted the RD16 of the wrong burst addresses failed
 the first check with ``only 0 RD16 of eight waiting ports in 6000 cycles`` for
-all four sets. With ``AGE_LIMIT`` 4095 in place of 256, a copy of the one-bank
-case passed with 8 activates in 2,653 cycles.
+all four sets, and a copy that did so in the fifth case alone failed with
+``only 0 RD16 of eight waiting ports in 4000 cycles``. A copy with port 3 on
+bank 8 (0x0902_A000 in place of 0x0902_B000) passed the fifth case's share
+check with 572 of 2,000 RD16 per heavy port and failed with ``0 row changes
+in 4000 cycles, expected 6 or more``. With ``AGE_LIMIT`` 4095 in place of
+256, a copy of the one-bank case passed with 8 activates in 2,653 cycles.
 
 Mutant survivors
 ----------------

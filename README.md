@@ -126,11 +126,11 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   partitions' clock pins, while the specification's 550 ps counts from the
   core clocks' registers about 263 ps behind them (`tool:` rows, last tried
   on `top-r10`; the flat timing check stands in).
-- *Sumas-SMC design review*, rows T and U: the boundary of a timing
-  register change is not given in DFI cycles, and a head that waits with
-  credit but cannot be picked (a row miss behind another port's page hits)
-  holds a weight-credit round open, so that while two ports share a bank
-  the weights have little effect. Both are open.
+- *Sumas-SMC design review*, row T: the boundary of a timing register
+  change is not given in DFI cycles, and the row is open. Row U, in which a
+  head that waits for a row change held a weight-credit round open, is
+  fixed in the RTL after `top-r12`, whose layout still has the scheduler
+  of commit cd6feaf.
 - Partition and top mutants survive whose change cannot be seen at the
   ports (*Verification figures*, section Mutant survivors).
 - The partition comes to about 15,500 cells at the largest accepted
