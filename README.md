@@ -13,23 +13,24 @@ buffers and the AXI4-Lite registers, around eight copies of the hardened partiti
 **Status: not signed off.** The RTL changed after `top-r10` to mend four
 defects found by tests (*Sumas-SMC plan*, section RTL freeze): a row opened
 for an expired head is now held for its port's page hits, a weight-credit
-round ends on the ports' waiting requests, every command keeps the RL and WL
-of its pick, and `mc_rst_n` drops the core ports' readies at once. The
+round ends on the ports' waiting page hits, every command keeps the RL and
+WL of its pick, and `mc_rst_n` drops the core ports' readies at once. The
 partition is laid out again on that RTL as `port-r13` (RTL of commit
 0bc414b, which later commits leave unchanged at the partition, flow of
 `port-r12`, 8 threads). Its whole `signoff run` (commit e0ac932's
 configuration) ends SIGNOFF OPEN: every check passes but slack, where
 shift-mode hold misses by 1.8 ps at SS and 5.0 ps at FF on descriptor
-inputs. The top on the new RTL is `top-r12`, from the floorplan with
-`port-r13`'s views at 8 threads to global route and 14 threads from the
-detailed route on. It reached GDS with 227 router markers left after
-its ECO (146 on M6, where global route had most of its 769 overflow), and
-its final stage reads setup -175.4 ps and hold +24.4 ps at SS (functional,
-extracted); its whole sign-off run has not run yet (runs/layout.rst). The top's figures below
-are still those of `top-r10`, on the top RTL of commit e0a0b7b from before
-the mends, and hold for that RTL only. RTL freeze is declared at commit
-1c4fa17, with the later changes and their reasons in *Sumas-SMC plan*,
-section RTL freeze.
+inputs. The top was laid out to GDS as `top-r12` on the RTL of commit
+cd6feaf, before the last change of the credit rounds (commit ed26183), and
+its sign-off run without drc, lvs and the function checks ends SIGNOFF
+FAIL on routing (227 router markers) and clock slew, with setup -175.4 ps
+and hold met but for 2.1 ps in shift at FF (runs/layout.rst). The top on
+the RTL of this commit has been placed and globally routed only
+(`top-r13`, stopped). The top's figures below are still those of
+`top-r10`, on the top RTL of commit e0a0b7b from before the mends, where
+`top-r12`'s are given beside them, and hold for that RTL only. RTL freeze
+is declared at commit 1c4fa17, with the later changes and their reasons in
+*Sumas-SMC plan*, section RTL freeze.
 
 ## Targets and results
 
@@ -42,17 +43,17 @@ top RTL of commit e0a0b7b and `port-r12`'s views, the flow and constraints
 of commit cb4eab9, at 8 threads to global route and 14 threads from the
 detailed route on (see *From placement to layout*), timed in its whole
 `signoff run --record` at commit 738f47c and measured by `make own-checks`
-on the same database. The top's read throughput and latency figures are
-from the RTL and bench of commit 55c7a0e (`make throughput`, `make
-latency`), its coverage and mutant figures from the `signoff run --only
+on the same database. The top's read throughput figure is from the RTL and
+bench of commit ef2cd4c (`make throughput`), its latency figures from
+commit 55c7a0e (`make latency`), its coverage and mutant figures from the `signoff run --only
 lock,design,bench,mutants,coverage` of CI on a clean clone of commit
 e0ac932.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | +0.3 ps (own check on the final netlist), met in sign-off | -153.9 ps, 499 endpoints (`top-r10`, port 0's read return register, `u_rd_return.lane_valid_q[1]` into `g_port[0].data_q[54]`); core-port outputs -33.7 ps (`core5_wr_tready`); flat -153.9 ps, across the boundary -141.7 ps (`core5_desc_data[77]` into the partition's descriptor table) |
-| Hold at SS and FF | met | functional +17.3 ps (SS), +3.1 ps (FF); shift -1.8 ps (SS, sign-off, 3 endpoints), -3.0 ps (TT, 4), -5.0 ps (FF, 19) | `top-r10`: functional -21.8 ps at SS (32 endpoints), -41.7 ps at TT (157), -61.6 ps at FF (616); shift -13.1 ps (SS, 6), -48.2 ps (FF, 246); flat -76.1 ps at FF (functional) and -146.0 ps at FF (shift) |
-| DFI read bus busy, eight ports streaming reads | at least 87.5% | | 88.49% at the lowest of 24 layouts (layout 8 of `make throughput`, which the workload run measures, so `bench_dfi_read_busy_pct` reads the same); every layout passes |
+| Setup at SS, 5% OCV | met | +0.3 ps (own check on the final netlist), met in sign-off | `top-r12` (sign-off): -175.4 ps, 800 endpoints, the pick loop; -153.9 ps, 499 endpoints (`top-r10`, port 0's read return register, `u_rd_return.lane_valid_q[1]` into `g_port[0].data_q[54]`); core-port outputs -33.7 ps (`core5_wr_tready`); flat -153.9 ps, across the boundary -141.7 ps (`core5_desc_data[77]` into the partition's descriptor table) |
+| Hold at SS and FF | met | functional +17.3 ps (SS), +3.1 ps (FF); shift -1.8 ps (SS, sign-off, 3 endpoints), -3.0 ps (TT, 4), -5.0 ps (FF, 19) | `top-r12` (sign-off): functional met at every corner (+2.1 ps at FF), shift -2.1 ps at FF (7 endpoints). `top-r10`: functional -21.8 ps at SS (32 endpoints), -41.7 ps at TT (157), -61.6 ps at FF (616); shift -13.1 ps (SS, 6), -48.2 ps (FF, 246); flat -76.1 ps at FF (functional) and -146.0 ps at FF (shift) |
+| DFI read bus busy, eight ports streaming reads | at least 87.5% | | 88.73% at the lowest of 24 layouts (layout 20 of `make throughput`, which the workload run measures, so `bench_dfi_read_busy_pct` reads the same); every layout passes |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
 | Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.91% final) | 50.0% (51.89% final, `top-r10`) |
 | Cells (estimate 20,000 / 18,000 own) | | 15,544 final at STREAMS 12 | 52,851 own, final (`top-r10`, 1,645 of them added by the ECO) |
@@ -61,7 +62,7 @@ e0ac932.
 | Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 317.8 ps, mc_clk 216.8 ps inside (SS) | `top-r10`, flat, final, at SS: mc_clk 589.7 ps, cfg_clk 406.1 ps, core_clk of the south-row partitions 387.5 to 430.1 ps counted from the top's pin (north row 342.0 to 346.8 ps) |
 | Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.8 ps at SS, 42.0 at TT, 35.8 at FF | `top-r10`: mc_clk 166.0 ps at SS and 148.5 ps at FF over both levels (flat, final); 113.4 ps at TT (the level's own clock check) |
 | Hold buffers | under 8% of cell area | 2,025 buffers, 6.44% | 7,432 buffers, 7.50% final (`top-r10`, 1,638 of them from the ECO's hold repair, stopped at its area limit) |
-| Routing | no violation | none; 0 global-route overflow | `top-r10`: none, the ECO's route left no marker and sign-off's routing check passes; 405 global-route overflow; 57 pins over the 320 ps slew limit at SS in sign-off (the eight partitions' `scan_mode` pins up to 1.48 ns, 38 south-row core inputs, 11 top pins) |
+| Routing | no violation | none; 0 global-route overflow | `top-r12`: 227 router markers after the ECO, sign-off's routing check fails (769 global-route overflow); `top-r10`: none, the ECO's route left no marker and sign-off's routing check passes; 405 global-route overflow; 57 pins over the 320 ps slew limit at SS in sign-off (the eight partitions' `scan_mode` pins up to 1.48 ns, 38 south-row core inputs, 11 top pins) |
 | DRC, LVS | clean | pass, pass | `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
 | Static IR drop | 1% / 2% | 0.87% (sign-off) | `top-r10`: 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.67% at the top's cells |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on `top-r10`'s final netlist |
@@ -73,17 +74,24 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 ## What is open
 
-- The top on the mended RTL (`top-r12`) is laid out but not signed off:
-  227 router markers after its ECO, mostly shorts and spacing on M6 from
-  global-route overflow (769), setup -175.4 ps at SS in the final stage,
-  SLVT 9.74%, hold buffers 7.07%. Its whole `signoff run`, flat timing and
-  IR check have not run. The next pass must remove the M6 overflow before
-  detailed routing.
+- The top on the mended RTL is not laid out cleanly. `top-r12` (RTL of
+  commit cd6feaf) reached GDS with 227 router markers at the staging macro
+  east of the centre, where global route had most of its 769 overflow, and
+  fails sign-off's routing and clock slew (8 scheduler clock pins at
+  76.7 ps at TT); its flat timing and IR check have not run. `top-r13`
+  (RTL of commit ed26183) puts a return macro at each end of the centre,
+  which took the overflow to 421, but its netlist placed at -358.1 ps, and
+  at -438.2 ps on `top-r12`'s floorplan, against -90.2 ps for `top-r12`,
+  because placement split the scheduler between the west and east strips.
+  The next pass must hold the scheduler in one place (996 registers and
+  11,255 cells of its own) before routing.
 - `make signoff` has not run through both levels in one invocation. Its
   parts have run: the partition's flow and whole sign-off (`port-r13`), and
   for the top the flow to GDS, the whole `signoff run`, `make own-checks`
   and `make scan-sim-top` on `top-r10`, before the RTL mends.
-- Setup at the top: `top-r10` misses by 153.9 ps on 499 endpoints.
+- Setup at the top: `top-r12` misses by 175.4 ps on 800 endpoints in the
+  pick loop, and core-port outputs by 62.5 ps (`core1_rd_tdata[19]`).
+  `top-r10` missed by 153.9 ps on 499 endpoints.
   Placement keeps the scheduler and the command generator mostly in the
   east strip, the read return's output registers of the north-row ports
   beside their partitions, and their lane multiplexers elsewhere, so the
@@ -94,7 +102,8 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   141.7 ps across the boundary into port 5's descriptor table. The mended
   scheduler is longer in the pick loop: the top RTL of commit 1d2e8f4 placed
   at -18.8 ps and the mended one at -90.2 ps with the same flow.
-- Hold at the top: `top-r10` misses at every corner and in both modes
+- Hold at the top: `top-r12` meets functional hold at every corner and
+  misses shift hold by 2.1 ps at FF on 7 endpoints. `top-r10` missed at every corner and in both modes
   (functional -21.8 ps at SS, -61.6 ps at FF; shift -13.1 ps at SS,
   -48.2 ps at FF). The ECO's hold repair stopped at its area limit after
   1,638 buffers (7.50% of the cell area) with 1,040 endpoints found. The
@@ -103,7 +112,7 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   from the partitions' write data outputs into the write staging registers
   (-146.0 ps at FF), which the partitions' functional timing views hide
   from the top's shift-mode repair.
-- Slew at the top: 57 pins over 320 ps at SS on `top-r10`. The flow now
+- Slew at the top: 60 pins over 320 ps at SS on `top-r12` (57 on `top-r10`). The flow now
   buffers `scan_mode` and repairs the top to the limit before the SDC is
   read (commit 66eed52); 38 south-row core inputs reach up to 443 ps after
   detailed routing, having been repaired on the global route's estimate.
@@ -121,16 +130,14 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   files read 2.79% and the top's cells 1.67%. `signoff`'s power and ir stop
   at the top on the specification's power entry for the 64x64 register
   files, which lie only inside the partitions (`tool:` rows, last tried on
-  `top-r10` with signoff 1.6d).
+  `top-r12` with signoff 1.6d).
 - `signoff`'s sdc check counts the top's core-port budgets from the
   partitions' clock pins, while the specification's 550 ps counts from the
-  core clocks' registers about 263 ps behind them (`tool:` rows, last tried
-  on `top-r10`; the flat timing check stands in).
+  core clocks' registers about 265 ps behind them (`tool:` rows, last tried
+  on `top-r12`; the flat timing check stands in).
 - *Sumas-SMC design review*, row T: the boundary of a timing register
-  change is not given in DFI cycles, and the row is open. Row U, in which a
-  head that waits for a row change held a weight-credit round open, is
-  fixed in the RTL after `top-r12`, whose layout still has the scheduler
-  of commit cd6feaf.
+  change is not given in DFI cycles. Row U (a head waiting for a row change
+  held a credit round open) is mended in commit ed26183.
 - Partition and top mutants survive whose change cannot be seen at the
   ports (*Verification figures*, section Mutant survivors).
 - The partition comes to about 15,500 cells at the largest accepted
