@@ -47,7 +47,7 @@ on the same database. The top's read throughput figure is from the RTL and
 bench of commit ef2cd4c (`make throughput`), its latency figures from
 commit 55c7a0e (`make latency`), its coverage and mutant figures from the `signoff run --only
 lock,design,bench,mutants,coverage` of CI on a clean clone of commit
-e0ac932.
+5d0430c.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
@@ -176,10 +176,9 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the read throughput at 24 layouts, the latency bench and the four-state check,
 the partition's flow through placement with its floorplan check, and
-`signoff run --early` at both levels. On a clean clone of commit e0ac932 it
-passed in 20.3 minutes with an empty HOME, beside the top's flow at 8 threads
-and the partition's sign-off run; later commits change only documents, runs/
-and signoff/pending. Other targets:
+`signoff run --early` at both levels. On a clean clone of commit 5d0430c it
+passed in 21.5 minutes with an empty HOME; later commits change only
+documents. Other targets:
 
 | Target | What it does |
 |---|---|
