@@ -177,7 +177,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the read throughput at 24 layouts, the latency bench and the four-state check,
 the partition's flow through placement with its floorplan check, and
 `signoff run --early` at both levels. On a clean clone of commit 5d0430c it
-passed in 21.5 minutes with an empty HOME; later commits change only
+passed in 21.7 minutes with an empty HOME; later commits change only
 documents. Other targets:
 
 | Target | What it does |
