@@ -275,12 +275,13 @@ The register block is an AXI4-Lite slave on ``cfg_clk``. Writes honour
 registers must be written while ``CTRL.ENABLE`` is 0, and RL and WL must be 4 or
 more. A change applies to the commands picked after it, and a command already
 picked keeps its timings, RL and WL included, also when ``cfg_rst_n`` returns
-the registers to their reset values. After RL or WL changes, the next RD16 or
-WR16 is sent 36 ``mc_clk`` cycles after the change at the earliest, so that the
-data of later commands cannot meet the data of earlier ones on the bus. The
-change takes place at the edge at which ``axil_bvalid`` of the TIMING4 write
-rises, or at the first ``cfg_clk`` edge of ``cfg_rst_n``. The reset values are
-safe timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in ``mc_clk`` cycles.
+the registers to their reset values. When RL or WL changes, the next RD16 or
+WR16 picked after the change is sent 36 ``mc_clk`` cycles after the change at
+the earliest, so that the data of later commands cannot meet the data of earlier
+ones on the bus. The change takes place at the edge at which ``axil_bvalid`` of
+the TIMING4 write rises, or at the first ``cfg_clk`` edge of ``cfg_rst_n``. The
+reset values are safe timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in
+``mc_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +301,9 @@ safe timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in ``mc_clk`` cycles.
    * - 0x004
      - STATUS
      - [7:0]
-     - WR_DROP: a write burst of port N was dropped (bit N). A drop is not
-       reported when a reset of its port comes before the report reaches STATUS,
-       or while ``cfg_rst_n`` is low.
+     - WR_DROP: a write burst of port N was dropped (bit N). A drop may go
+       unreported when a reset of its port comes before the report reaches
+       STATUS, and is not reported while ``cfg_rst_n`` is low.
      - 0
      - W1C
    * - 
@@ -314,11 +315,12 @@ safe timings for LPDDR5X-7500 at tCK = 1.0667 ns, counted in ``mc_clk`` cycles.
    * - 0x008
      - AGE_LIMIT
      - [11:0]
-     - cycles after which a waiting head wins first. A head's age counts from
-       the cycle after it enters its head slot, for a write also before its move
-       has begun. The scheduler uses the
-       larger of this value and WL + BL + T_WTR_L - 3 (22 with the reset
-       timings). A read returns the value written.
+     - cycles after which a waiting head goes first, except against a row held
+       for another port (see `Ordering and shared resources`_). A head's age
+       counts from the cycle after it enters its head slot, for a write also
+       before its move has begun. The scheduler uses the larger of this value
+       and WL + BL + T_WTR_L - 3 (22 with the reset timings). A read returns
+       the value written.
      - 256
      - RW
    * - 0x00C
