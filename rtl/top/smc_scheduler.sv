@@ -76,6 +76,8 @@ module smc_scheduler
   logic [PORTS-1:0]        tenure_open;
   logic [AGE_W-1:0]        tenure_count [PORTS];
   logic [PORTS-1:0]        tenure;
+  logic [PORTS-1:0]        tenure_start;
+  logic [PORTS-1:0]        tenure_stop;
 
   // registered bits of the loop
   logic [PORTS-1:0]        hit;
@@ -113,14 +115,19 @@ module smc_scheduler
   logic [CREDIT_W-1:0]     credit;
   logic                    credit_left;
   logic [CREDIT_W-1:0]     credit_sum;
+  logic [CREDIT_W-1:0]     credit_spent;
   logic [3:0]              weight_credit [PORTS];
   logic [PORTS-1:0]        has_weight_credit;
   logic [PORTS-1:0]        waiting;
-  logic [3:0]              next_weight_credit [PORTS];
-  logic [PORTS-1:0]        next_has_weight_credit;
-  logic [PORTS-1:0]        next_spare_credit;
-  logic [PORTS-1:0]        rotation;
-  logic [PORTS-1:0]        spare_rotation;
+  logic [3:0]              idle_credit [PORTS];
+  logic [3:0]              spent_credit [PORTS];
+  logic [PORTS-1:0]        idle_has_credit;
+  logic [PORTS-1:0]        idle_spare_credit;
+  logic [PORTS-1:0]        spent_has_credit;
+  logic [PORTS-1:0]        spent_spare_credit;
+  logic [PORTS-1:0]        idle_round_robin;
+  logic [PORTS-1:0]        chosen_round_robin [PORTS];
+  logic [PORTS-1:0]        next_round_robin;
   logic [PORTS-1:0]        round_robin;
 
   // eligibility
@@ -141,11 +148,9 @@ module smc_scheduler
   logic [PORTS-1:0]        class_expired;
   logic [PORTS-1:0]        class_hit;
   logic [PORTS-1:0]        class_row;
-  logic [PORTS-1:0]        selected;
-  logic [PORTS-1:0]        with_credit;
-  logic [PORTS-1:0]        candidates;
-  logic [PORTS-1:0]        ahead;
-  logic [PORTS-1:0]        search;
+  logic [PORTS-1:0]        eligible;
+  logic [PORTS-1:0]        tie_order [PORTS];
+  logic [PORTS-1:0]        beaten;
   logic [PORTS-1:0]        chosen;
   logic                    take_refresh;
   logic                    reload_credit;
@@ -185,16 +190,6 @@ module smc_scheduler
   // slot address fields
   function automatic logic [GROUPS-1:0] group_decode(input logic [BANK_W-1:0] bank);
     group_decode = GROUPS'(1) << bank_group_of(bank);
-  endfunction
-
-  // find the first bit
-  function automatic logic [PORTS-1:0] first_of(input logic [PORTS-1:0] request);
-    logic [PORTS-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < PORTS; i++) begin
-      below[i] = below[i-1] | request[i-1];
-    end
-    first_of = request & ~below;
   endfunction
 
   function automatic logic [2:0] encode(input logic [PORTS-1:0] one_hot);
@@ -265,18 +260,42 @@ module smc_scheduler
     for (int s = 0; s < PORTS; s++) begin
       if (!rst_n) begin
         tenure_open[s] <= 1'b0;
-        tenure_count[s] <= '0;
-        tenure[s] <= 1'b0;
       end else if (pick_activate_slot[s] && expired[s]) begin
         tenure_open[s] <= 1'b1;
       end else if (touch_precharge[s] || port_flush[s] || (capture[s] && !same_bank_capture[s])) begin
         tenure_open[s] <= 1'b0;
-        tenure_count[s] <= '0;
-        tenure[s] <= 1'b0;
       end else if (pick_column_slot[s] && tenure_open[s]) begin
         tenure_open[s] <= 1'b0;
-        tenure_count[s] <= age_limit;
-        tenure[s] <= (age_limit != '0);
+      end
+    end
+  end
+
+  // The counter takes the pick's start and stop a cycle late, to keep it off
+  // the pick loop. The bit is read only with a page hit of its slot, and the
+  // slot is empty in the cycle after its column command and has no hit in the
+  // cycle after a precharge of its bank, so the bit is loaded one count lower
+  // and reads as if it had started with the pick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tenure_start <= '0;
+      tenure_stop <= '0;
+    end else begin
+      tenure_start <= pick_column_slot & tenure_open;
+      tenure_stop <= touch_precharge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PORTS; s++) begin
+      if (!rst_n) begin
+        tenure_count[s] <= '0;
+        tenure[s] <= 1'b0;
+      end else if (tenure_stop[s] || port_flush[s] || (capture[s] && !same_bank_capture[s])) begin
+        tenure_count[s] <= '0;
+        tenure[s] <= 1'b0;
+      end else if (tenure_start[s]) begin
+        tenure_count[s] <= (age_limit == '0) ? '0 : age_limit - 1'b1;
+        tenure[s] <= (age_limit > AGE_W'(1));
       end else if (tenure_count[s] != '0) begin
         tenure_count[s] <= tenure_count[s] - 1'b1;
         tenure[s] <= (tenure_count[s] != AGE_W'(1));
@@ -356,10 +375,16 @@ module smc_scheduler
   end
 
   // look up the open row for loading slots
+  // The row table is written from the registered pick, a cycle after the
+  // activate, so an activate in the command stage is read from there.
   always_comb begin
     for (int s = 0; s < PORTS; s++) begin
       logic row_match;
-      row_match = (open_row[slot_bank[s]] == slot_row[s]);
+      if (pick_activate && pick_bank == slot_bank[s]) begin
+        row_match = (pick_row == slot_row[s]);
+      end else begin
+        row_match = (open_row[slot_bank[s]] == slot_row[s]);
+      end
       table_hit[s] = bank_open[slot_bank[s]] & row_match;
       table_conflict[s] = bank_open[slot_bank[s]] & ~row_match;
     end
@@ -427,13 +452,13 @@ module smc_scheduler
           yield_to = expired[s] ? expired_before[k][s] : expired[k];
           yield_precharge = ~expired[s] | expired_before[k][s];
           other_hit = other_hit | (settled_bank[s][k] & (yield_precharge | tenure[k]) & hit_eligible[k]);
-          bank_claim = bank_claim | (settled_bank[s][k] & yield_to & expired_conflict[k]);
+          bank_claim = bank_claim | (settled_bank[s][k] & ~tenure[s] & yield_to & expired_conflict[k]);
           direction_claim = direction_claim | ((slot_write[s] ^ slot_write[k]) & yield_to & hit_eligible[k]);
           bank_waiting = bank_waiting | (settled_bank[s][k] & expired_before[k][s] & live[k]);
         end
       end
       bank_hit[s] = other_hit;
-      claim_block[s] = (bank_claim & ~tenure[s]) | direction_claim;
+      claim_block[s] = bank_claim | direction_claim;
       activate_block[s] = bank_waiting;
     end
   end
@@ -452,28 +477,51 @@ module smc_scheduler
   assign refresh_eligible = (refresh_owed | refresh_started) & refresh_ready & ~bus_hold & (refresh_urgent | ~any_hit);
 
   // choose: expired, then page hits, then refresh, then row commands
-  assign class_expired = (column_eligible | row_eligible) & expired;
+  assign eligible = column_eligible | row_eligible;
+  assign class_expired = eligible & expired;
   assign class_hit = column_eligible & ~expired;
   assign class_row = row_eligible & ~expired;
 
+  assign take_refresh = refresh_eligible & (refresh_urgent | ~(|class_expired | |class_hit));
+
+  // order ties by weight credit, then round robin, then port number
+  // The order uses registered bits only, so it is ready before the classes.
   always_comb begin
-    if (|class_expired) begin
-      selected = class_expired;
-    end else if (|class_hit) begin
-      selected = class_hit;
-    end else begin
-      selected = class_row;
+    for (int t = 0; t < PORTS; t++) begin
+      for (int s = 0; s < PORTS; s++) begin
+        logic same_credit;
+        logic same_turn;
+        same_credit = (has_weight_credit[t] == has_weight_credit[s]);
+        same_turn = (round_robin[t] == round_robin[s]);
+        tie_order[t][s] = (t != s)
+                          & ((has_weight_credit[t] & ~has_weight_credit[s])
+                             | (same_credit & round_robin[t] & ~round_robin[s])
+                             | (same_credit & same_turn & (t < s)));
+      end
     end
   end
 
-  assign take_refresh = refresh_eligible & (refresh_urgent | ~(|class_expired | |class_hit));
+  // A slot is chosen when no other eligible slot goes before it. The classes
+  // and the tie order are compared pair by pair in one step, rather than
+  // narrowing the candidates class by class, to keep the loop short.
+  always_comb begin
+    for (int s = 0; s < PORTS; s++) begin
+      logic outranked;
+      outranked = 1'b0;
+      for (int t = 0; t < PORTS; t++) begin
+        if (t != s) begin
+          outranked = outranked
+                      | (class_expired[t] & ~class_expired[s])
+                      | (class_hit[t] & class_row[s])
+                      | (((class_expired[t] & class_expired[s]) | (class_hit[t] & class_hit[s])
+                          | (class_row[t] & class_row[s])) & tie_order[t][s]);
+        end
+      end
+      beaten[s] = outranked;
+    end
+  end
 
-  // break ties by weight credit, then round robin
-  assign with_credit = selected & has_weight_credit;
-  assign candidates = (|with_credit) ? with_credit : selected;
-  assign ahead = candidates & round_robin;
-  assign search = (|ahead) ? ahead : candidates;
-  assign chosen = first_of(search) & {PORTS{~take_refresh}};
+  assign chosen = eligible & ~beaten & {PORTS{~take_refresh}};
 
   // A round of weight credits ends once no port with a page hit waiting has
   // credit left. The slot of a port is empty for a cycle after its pick while
@@ -582,36 +630,67 @@ module smc_scheduler
 
   // return-buffer credit
   assign credit_sum = credit + CREDIT_W'(return_credit);
+  assign credit_spent = credit_sum - CREDIT_W'(1);
 
   // weight credits, reloaded at the end of a round
+  // Both outcomes of the pick are worked out from registered bits, and the
+  // pick only selects one, to keep the loop short.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [3:0] weight;
       weight = weights[4*p +: 4];
       if (reload_credit) begin
-        next_weight_credit[p] = ((weight == '0) ? 4'd1 : weight) - 4'(pick_column_slot[p]);
-      end else if (pick_column_slot[p] && has_weight_credit[p]) begin
-        next_weight_credit[p] = weight_credit[p] - 4'd1;
+        idle_credit[p] = (weight == '0) ? 4'd1 : weight;
       end else begin
-        next_weight_credit[p] = weight_credit[p];
+        idle_credit[p] = weight_credit[p];
       end
-      next_has_weight_credit[p] = (next_weight_credit[p] != '0);
-      next_spare_credit[p] = (next_weight_credit[p] > 4'd1);
+      spent_credit[p] = (idle_credit[p] == '0) ? '0 : idle_credit[p] - 4'd1;
+      idle_has_credit[p] = (idle_credit[p] != '0);
+      idle_spare_credit[p] = (idle_credit[p] > 4'd1);
+      spent_has_credit[p] = (spent_credit[p] != '0);
+      spent_spare_credit[p] = (spent_credit[p] > 4'd1);
     end
   end
 
-  // round robin starts after the chosen port
+  // Ports with more than one credit left go ahead of the rest, so that a
+  // heavy port spends its credits while the others still have theirs.
+  // Otherwise it is left alone with credit at the end of every round, and
+  // the port after it in round robin takes the cycles in which its next
+  // head is not yet ready. Ports without credit keep their round robin, which
+  // starts after the last of them picked.
   always_comb begin
-    rotation = round_robin;
-    if (|chosen) begin
-      for (int p = 0; p < PORTS; p++) begin
-        rotation[p] = (p == 0) ? 1'b0 : |(chosen & PORTS'((1 << p) - 1));
+    if (|idle_spare_credit) begin
+      idle_round_robin = idle_spare_credit | (round_robin & ~idle_has_credit);
+    end else begin
+      idle_round_robin = round_robin;
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      logic [PORTS-1:0] after;
+      logic [PORTS-1:0] spare;
+      logic [PORTS-1:0] has;
+      logic [PORTS-1:0] turn;
+      after = ~PORTS'((2 << q) - 1);
+      spare = idle_spare_credit;
+      has = idle_has_credit;
+      if (hit[q]) begin
+        spare[q] = spent_spare_credit[q];
+        has[q] = spent_has_credit[q];
+      end
+      turn = has_weight_credit[q] ? round_robin : after;
+      if (|spare) begin
+        chosen_round_robin[q] = spare | (turn & ~has);
+      end else begin
+        chosen_round_robin[q] = after;
       end
     end
   end
 
-  // the turn of ports without credit moves only with their own picks
-  assign spare_rotation = (|(chosen & ~has_weight_credit)) ? rotation : round_robin;
+  always_comb begin
+    next_round_robin = (|chosen) ? '0 : idle_round_robin;
+    for (int q = 0; q < PORTS; q++) begin
+      next_round_robin = next_round_robin | ({PORTS{chosen[q]}} & chosen_round_robin[q]);
+    end
+  end
 
   // loop state
   always_ff @(posedge clk) begin
@@ -670,10 +749,8 @@ module smc_scheduler
       end
 
       // open rows
-      for (int b = 0; b < BANKS; b++) begin
-        if (activate_bank[b]) begin
-          open_row[b] <= picked_row;
-        end
+      if (pick_activate) begin
+        open_row[pick_bank] <= pick_row;
       end
       bank_open <= activate_bank | (bank_open & ~precharge_bank & {BANKS{~picked_precharge_all}});
 
@@ -696,25 +773,15 @@ module smc_scheduler
       end
 
       // return-buffer credit
-      credit <= credit_sum - CREDIT_W'(picked_read);
+      credit <= picked_read ? credit_spent : credit_sum;
       credit_left <= picked_read ? (credit_sum > CREDIT_W'(1)) : (credit_sum != '0);
 
-      // weight credits
+      // weight credits and round robin
       for (int p = 0; p < PORTS; p++) begin
-        weight_credit[p] <= next_weight_credit[p];
+        weight_credit[p] <= pick_column_slot[p] ? spent_credit[p] : idle_credit[p];
+        has_weight_credit[p] <= pick_column_slot[p] ? spent_has_credit[p] : idle_has_credit[p];
       end
-      has_weight_credit <= next_has_weight_credit;
-
-      // Ports with more than one credit left go ahead of the rest, so that a
-      // heavy port spends its credits while the others still have theirs.
-      // Otherwise it is left alone with credit at the end of every round, and
-      // the port after it in round robin takes the cycles in which its next
-      // head is not yet ready. Ports without credit keep their round robin.
-      if (|next_spare_credit) begin
-        round_robin <= next_spare_credit | (spare_rotation & ~next_has_weight_credit);
-      end else begin
-        round_robin <= rotation;
-      end
+      round_robin <= next_round_robin;
     end
   end
 
