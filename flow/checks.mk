@@ -78,3 +78,23 @@ own-checks:
 	$(call level_timing_checks,TOP,$(CHECKS_DIR)/final)
 	$(call flat_checks,$(CHECKS_DIR)/final)
 	$(call check_verdicts,$(CHECKS_DIR)/final)
+
+# Pick loop of the scheduler alone, from the RTL in RTL_DIR, to compare RTL
+# versions. It runs outside CI.
+RTL_DIR ?= rtl
+LOOP_DIR := build/scheduler_loop
+LOOP_DELAY_PS := 1066
+LOOP_CLOCK_PS := 1066.7
+
+.PHONY: scheduler-loop
+scheduler-loop:
+	@test -d "$(RTL_DIR)" || (echo "FAIL scheduler loop: no RTL folder $(RTL_DIR)"; exit 1)
+	@rm -rf $(LOOP_DIR)
+	@mkdir -p $(LOOP_DIR)
+	@echo "Synthesizing smc_scheduler from $(RTL_DIR)"
+	@env $(SYNTH_SETTINGS) RTL_DIR="$(RTL_DIR)" LOOP_DIR=$(LOOP_DIR) LOOP_DELAY_PS=$(LOOP_DELAY_PS) \
+	  $(YOSYS) -q -l $(LOOP_DIR)/synth.log -c flow/checks/scheduler_loop.tcl || (tail -20 $(LOOP_DIR)/synth.log; exit 1)
+	@echo "Timing smc_scheduler"
+	@env LOOP_DIR=$(LOOP_DIR) LOOP_CLOCK_PS=$(LOOP_CLOCK_PS) $(CHECK_STA) flow/checks/scheduler_loop_timing.tcl \
+	  > $(LOOP_DIR)/timing.log 2>&1; status=$$?; cat $(LOOP_DIR)/timing.log; \
+	  grep -q "^FIGURE scheduler_loop_wns_ps" $(LOOP_DIR)/timing.log || status=1; exit $$status

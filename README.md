@@ -190,6 +190,7 @@ documents. Other targets:
 | `make bench`, `make latency`, `make xcheck` | the bench runs, the latency bench and the four-state check outside `signoff` |
 | `make throughput` | the read workload at 24 layouts, four processes at a time, with the lowest read-bus figure |
 | `make model` | the three Murphi models (outside CI) |
+| `make scheduler-loop RTL_DIR=path` | the scheduler alone, synthesized at the slow corner and timed register to register at 1,066.7 ps, with the five worst endpoints (outside CI, `RTL_DIR` defaults to `rtl`) |
 
 Stages take `THREADS` (default 4); the runs in `runs/` name the thread count
 they used, since OpenROAD repeats exactly only at a fixed count. Make `build/` a
