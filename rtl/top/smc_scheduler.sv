@@ -73,6 +73,7 @@ module smc_scheduler
   logic [PORTS-1:0]        expired;
   logic [PORTS-1:0]        expired_before [PORTS];
   logic [PORTS-1:0]        same_bank_capture;
+  logic [PORTS-1:0]        bank_moved;
   logic [PORTS-1:0]        tenure_open;
   logic [AGE_W-1:0]        tenure_count [PORTS];
   logic [PORTS-1:0]        tenure;
@@ -224,9 +225,10 @@ module smc_scheduler
   end
 
   // count slot ages
+  // A live slot is full, so its port's ready is low and it captures nothing.
   always_comb begin
     for (int s = 0; s < PORTS; s++) begin
-      next_expired[s] = live[s] & ~capture[s] & (age[s] >= age_limit);
+      next_expired[s] = live[s] & (age[s] >= age_limit);
     end
   end
 
@@ -249,10 +251,20 @@ module smc_scheduler
   // row tenure after an expired activate
   // It starts with the column command of the head that opened the row and ends
   // early on a precharge of the bank, a flush, or a head of the port to another
-  // bank, so that it never covers a row that the port did not open.
+  // bank, so that it never covers a row that the port did not open. A head to
+  // another bank ends it while the head loads, before its slot is live, which
+  // keeps the partition's request off the tenure logic.
   always_comb begin
     for (int s = 0; s < PORTS; s++) begin
       same_bank_capture[s] = (bank_of(mem_req_addr[s]) == slot_bank[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_moved <= '0;
+    end else begin
+      bank_moved <= capture & ~same_bank_capture;
     end
   end
 
@@ -262,7 +274,7 @@ module smc_scheduler
         tenure_open[s] <= 1'b0;
       end else if (pick_activate_slot[s] && expired[s]) begin
         tenure_open[s] <= 1'b1;
-      end else if (touch_precharge[s] || port_flush[s] || (capture[s] && !same_bank_capture[s])) begin
+      end else if (touch_precharge[s] || port_flush[s] || bank_moved[s]) begin
         tenure_open[s] <= 1'b0;
       end else if (pick_column_slot[s] && tenure_open[s]) begin
         tenure_open[s] <= 1'b0;
@@ -290,7 +302,7 @@ module smc_scheduler
       if (!rst_n) begin
         tenure_count[s] <= '0;
         tenure[s] <= 1'b0;
-      end else if (tenure_stop[s] || port_flush[s] || (capture[s] && !same_bank_capture[s])) begin
+      end else if (tenure_stop[s] || port_flush[s] || bank_moved[s]) begin
         tenure_count[s] <= '0;
         tenure[s] <= 1'b0;
       end else if (tenure_start[s]) begin
