@@ -72,10 +72,14 @@ set_output_delay {*}$axil_outside -min 0.0 [get_ports axil_* -filter "direction 
 # trees are built, these budgets count from the partition's clock pin plus its
 # mean register arrival behind the pin, written with the partition's timing
 # views, so that the two always match (views/ keeps the final one). A
-# session that loads several corners takes the slow corner's arrival, which
-# reads hold at the fast corner about 100 ps optimistic there. A flat netlist
-# shows the registers, and then the usual mean arrival applies.
-proc partition_arrival {clock} {
+# session that loads several corners takes the slow corner's arrival, except
+# for the minimum output budgets, which take the fast corner's. With the slow
+# arrival there, hold at the fast corner read 127 ps pessimistic on every core
+# output, and the hold buffers that the flow added cost the outputs' setup at
+# the slow corner. The inputs' minimum budgets read hold at the fast corner
+# optimistic by as much, which sign-off, one corner at a time, checks. A flat
+# netlist shows the registers, and then the usual mean arrival applies.
+proc partition_arrival {clock {side max}} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built || [llength [get_cells -quiet u_port0/*]]} {
     return 0.0
   }
@@ -85,19 +89,23 @@ proc partition_arrival {clock} {
     set corner $::env(SIGNOFF_CORNER)
   } elseif {![sta::multi_scene] && [info exists ::env(FLOW_CORNER)]} {
     set corner $::env(FLOW_CORNER)
+  } elseif {$side eq "min"} {
+    set corner FF
   } else {
     set corner SS
   }
   return [dict get $partition_arrival_ps $corner $clock]
 }
 
-# Give the reference of core N's budgets and the time behind it.
+# Give the reference of core N's budgets and the time behind it, for the
+# maximum budgets and the minimum output budgets.
 proc core_reference {core} {
   set inside [partition_arrival core_clk]
   if {$inside == 0.0} {
-    return [list [at_mean_arrival core${core}_clk] 0.0]
+    return [list [at_mean_arrival core${core}_clk] 0.0 0.0]
   }
-  return [list [list -clock core${core}_clk -reference_pin [get_pins u_port${core}/core_clk]] $inside]
+  set inside_min [partition_arrival core_clk min]
+  return [list [list -clock core${core}_clk -reference_pin [get_pins u_port${core}/core_clk]] $inside $inside_min]
 }
 
 # core ports, north edge over their columns
@@ -105,11 +113,11 @@ for {set core 0} {$core < 8} {incr core} {
   set patterns [list core${core}_desc_* core${core}_wr_* core${core}_rd_*]
   set core_inputs [get_ports $patterns -filter "direction == input"]
   set core_outputs [get_ports $patterns -filter "direction == output"]
-  lassign [core_reference $core] core_outside core_inside
+  lassign [core_reference $core] core_outside core_inside core_inside_min
   set_input_delay {*}$core_outside -max [expr {550.0 + $core_inside}] $core_inputs
   set_input_delay {*}$core_outside -min $core_inside $core_inputs
   set_output_delay {*}$core_outside -max [expr {550.0 - $core_inside}] $core_outputs
-  set_output_delay {*}$core_outside -min [expr {-$core_inside}] $core_outputs
+  set_output_delay {*}$core_outside -min [expr {-$core_inside_min}] $core_outputs
 }
 
 # Scan ports, west edge, held still by the tester in this mode. Each chain's
@@ -125,17 +133,18 @@ for {set core 0} {$core < 8} {incr core} {
 }
 foreach {clock chains} $scan_clocks {
   if {[regexp {^core([0-7])_clk$} $clock -> core]} {
-    lassign [core_reference $core] scan_outside scan_inside
+    lassign [core_reference $core] scan_outside scan_inside scan_inside_min
   } else {
     set scan_outside [at_mean_arrival $clock]
     set scan_inside 0.0
+    set scan_inside_min 0.0
   }
   set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
   set scan_outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
   set_input_delay {*}$scan_outside -max [expr {100.0 + $scan_inside}] $scan_inputs
   set_input_delay {*}$scan_outside -min $scan_inside $scan_inputs
   set_output_delay {*}$scan_outside -max [expr {100.0 - $scan_inside}] $scan_outputs
-  set_output_delay {*}$scan_outside -min [expr {-$scan_inside}] $scan_outputs
+  set_output_delay {*}$scan_outside -min [expr {-$scan_inside_min}] $scan_outputs
 }
 
 # Every reset is asserted asynchronously and released through a synchronizer in
