@@ -170,8 +170,8 @@ $(TOP_DIR)/3_pdn.digest: $(TOP_DIR)/2_floorplan.odb flow/pdn.tcl FORCE
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.digest
 	$(call openroad_stage,TOP,3_pdn,pdn.tcl)
 
-$(TOP_DIR)/4_place.digest: $(TOP_DIR)/3_pdn.odb $(PORT_DIR)/smc_port_ss.lib flow/place.tcl $(VIEWS_TCL) \
-  constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_arrival.tcl FORCE
+$(TOP_DIR)/4_place.digest: $(TOP_DIR)/3_pdn.odb $(PORT_DIR)/smc_port_ss.lib flow/place.tcl flow/top_scheduler_region.tcl \
+  $(VIEWS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_arrival.tcl FORCE
 	$(call digest,$(TOP_SETTINGS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.digest
 	$(call openroad_stage,TOP,4_place,place.tcl)
