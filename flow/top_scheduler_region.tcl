@@ -65,11 +65,13 @@ foreach inst [dict keys $members] {
 puts [format "Scheduler: %d registers and %d cells that drive only them, %.1f um2, found in %.1f s" \
   $registers [expr {[dict size $members] - $registers}] $member_area [expr {([clock milliseconds] - $started) / 1000.0}]]
 
-# Size the region at the placement density, from the macro row's foot to the
-# partitions, and centre it between the two macros that bound the centre of
-# the band. Both face the centre with their pins, and their pin logic needs
-# the room on either side (a region centred on the die left 6.5 um to the
-# west one and put most of the global route's overflow there).
+# Size the region from the macro row's foot to the partitions, and centre it
+# between the two macros that bound the centre of the band. Both face the
+# centre with their pins, and their pin logic needs the room on either side.
+# A region centred on the die left 6.5 um to the west one and put most of the
+# global route's overflow there. At the placement density of 0.45, 13.7 um
+# still left 3,677 of 6,252 beside it, so the region is packed at 0.55 for
+# about 20 um on each side.
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set band_top [$core yMax]
@@ -94,7 +96,8 @@ foreach inst [$block getInsts] {
   }
 }
 set region_height [expr {$band_top - $macro_foot}]
-set region_width [expr {round($member_area / $::env(PLACE_DENSITY) * $dbu * $dbu / $region_height / 54) * 54}]
+set region_density 0.55
+set region_width [expr {round($member_area / $region_density * $dbu * $dbu / $region_height / 54) * 54}]
 set region_left [expr {[$core xMin] + (($centre_left + $centre_right - $region_width) / 2 - [$core xMin]) / 54 * 54}]
 set region [odb::dbRegion_create $block scheduler]
 $region setRegionType INCLUSIVE
