@@ -301,6 +301,15 @@ repeats exactly only at a fixed count.
      - 421 (M6 176, M4 82)
      - not run
      - not recorded
+   * - ``top-r14`` trials
+     - ``smc_top``, ``top-r13``'s floorplan with the scheduler in a region at the centre of the south band, four arrangements, 8 threads
+     - placement
+     - -7.8, -1.8, -15.4 and -0.5 at placement (estimates; ``top-r13``: -358.1); the last is kept
+     - -62.4, -27.9, -684.5 and -0.5 at placement (estimates)
+     - not run
+     - 8,494, 6,252, 7,933 and 4,596 at placement (``flow/report.tcl``; ``top-r13``: 915)
+     - not run
+     - 6,088.1, 6,032.3, 6,085.8 and 6,025.7 at placement
 
 Records:
 
@@ -321,8 +330,9 @@ Records:
   register trees rebuilt, to global route, the clock gates in the flow's
   shift-mode timing with the partition's twelfth pass, the top's tenth with its
   whole sign-off run, the trials of holding the read return's registers
-  in the south band, and the partition's thirteenth and the top's twelfth
-  passes on the mended RTL.
+  in the south band, the partition's thirteenth and the top's twelfth
+  passes on the mended RTL, the top's thirteenth, and the scheduler region
+  trials of the fourteenth.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
   partition (``port-r13``) and the top (``top-r10``), written by ``signoff run
   --record``, which later runs are held to.

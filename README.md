@@ -83,8 +83,10 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
   which took the overflow to 421, but its netlist placed at -358.1 ps, and
   at -438.2 ps on `top-r12`'s floorplan, against -90.2 ps for `top-r12`,
   because placement split the scheduler between the west and east strips.
-  The next pass must hold the scheduler in one place (996 registers and
-  11,255 cells of its own) before routing.
+  Placement now holds the scheduler in a region at the centre of the
+  south band (`top-r14` trials), which placed the same netlist at -0.5 ps,
+  with five times `top-r13`'s overflow in the global route estimate at
+  placement (4,596 against 915). That pass has not gone beyond placement.
 - `make signoff` has not run through both levels in one invocation. Its
   parts have run: the partition's flow and whole sign-off (`port-r13`), and
   for the top the flow to GDS, the whole `signoff run`, `make own-checks`
