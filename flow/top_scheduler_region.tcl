@@ -65,50 +65,39 @@ foreach inst [dict keys $members] {
 puts [format "Scheduler: %d registers and %d cells that drive only them, %.1f um2, found in %.1f s" \
   $registers [expr {[dict size $members] - $registers}] $member_area [expr {([clock milliseconds] - $started) / 1000.0}]]
 
-# Size the region from the macro row's foot to the partitions, and centre it
-# between the two macros that bound the centre of the band. Both face the
-# centre with their pins, and their pin logic needs the room on either side.
-# A region centred on the die left 6.5 um to the west one and put most of the
-# global route's overflow there. At the placement density of 0.45, 13.7 um
-# still left 3,677 of 6,252 beside it, so the region is packed at 0.55 for
-# about 20 um on each side.
-set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set band_top [$core yMax]
+# Put the region in the south-east corner, east of the partitions and the
+# macro row, beside the command generator. Between the centre's macros it
+# took the room that their pin logic needs, and global route overflowed there.
+set array_right [$core xMin]
+set macro_right [$core xMin]
 set macro_foot [$core yMax]
-set centre_left [$core xMin]
-set centre_right [$core xMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   if {[[$inst getMaster] getName] eq "smc_port"} {
-    set band_top [expr {min($band_top, [$box yMin])}]
+    set array_right [expr {max($array_right, [$box xMax])}]
     continue
   }
+  set macro_right [expr {max($macro_right, [$box xMax])}]
   set macro_foot [expr {min($macro_foot, [$box yMin])}]
-  if {[$box xMax] <= $middle} {
-    set centre_left [expr {max($centre_left, [$box xMax])}]
-  }
-  if {[$box xMin] >= $middle} {
-    set centre_right [expr {min($centre_right, [$box xMin])}]
-  }
 }
-set region_height [expr {$band_top - $macro_foot}]
 set region_density 0.55
-set region_width [expr {round($member_area / $region_density * $dbu * $dbu / $region_height / 54) * 54}]
-set region_left [expr {[$core xMin] + (($centre_left + $centre_right - $region_width) / 2 - [$core xMin]) / 54 * 54}]
+set region_left [expr {[$core xMin] + ((max($array_right, $macro_right) + 10 * $dbu - [$core xMin]) / 54 + 1) * 54}]
+set region_width [expr {[$core xMax] - $region_left}]
+set region_height [expr {round($member_area / $region_density * $dbu * $dbu / $region_width / 270) * 270}]
+set region_bottom $macro_foot
 set region [odb::dbRegion_create $block scheduler]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $region_left $macro_foot [expr {$region_left + $region_width}] $band_top
+odb::dbBox_create $region $region_left $region_bottom [expr {$region_left + $region_width}] [expr {$region_bottom + $region_height}]
 set group [odb::dbGroup_create $region scheduler]
 foreach inst [dict keys $members] {
   $group addInst $inst
 }
-puts [format "Scheduler: region %.2f %.2f %.2f %.2f um, %.2f um from the macros" [expr {double($region_left) / $dbu}] \
-  [expr {double($macro_foot) / $dbu}] [expr {double($region_left + $region_width) / $dbu}] [expr {double($band_top) / $dbu}] \
-  [expr {double($region_left - $centre_left) / $dbu}]]
+puts [format "Scheduler: region %.2f %.2f %.2f %.2f um" [expr {double($region_left) / $dbu}] \
+  [expr {double($region_bottom) / $dbu}] [expr {double($region_left + $region_width) / $dbu}] \
+  [expr {double($region_bottom + $region_height) / $dbu}]]
 
 # Global placement counts every placement blockage of the block against a
 # group's region (GPL-0017: 16,421.9 um2 of channels, north band and PLL
