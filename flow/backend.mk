@@ -49,7 +49,20 @@ $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/8_eco.digest
 	$$(call openroad_stage,$(1),8_extract,extract.tcl)
 	$$(call openroad_stage,$(1),8_eco,eco.tcl)
 
-$$($(1)_DIR)/9_final.digest: $$($(1)_DIR)/8_eco.odb flow/final.tcl $(VIEWS_TCL) constraints/$(2)/func.sdc FORCE
+# Repair hold in scan shift on the extracted layout of the functional ECO, and
+# route the touched nets again. The shift mode's port budgets need a session
+# of their own, so a functional session first lists the nets that the repair
+# must leave alone. The routed wires and the functional ECO took more than
+# the placement stage's margin of 10 ps (port-r13: -5.0 ps at FF).
+$$($(1)_DIR)/8_shift.digest: $$($(1)_DIR)/8_eco.odb flow/extract.tcl flow/shift_guard.tcl flow/shift_eco.tcl \
+  $(VIEWS_TCL) $(CORNERS_TCL) constraints/$(2)/func.sdc constraints/$(2)/shift.sdc $(3) FORCE
+	$$(call digest,$$($(1)_SETTINGS))
+$$($(1)_DIR)/8_shift.odb: $$($(1)_DIR)/8_shift.digest
+	$$(call openroad_stage,$(1),8_shift_extract,extract.tcl,EXTRACT_STAGE=8_eco)
+	$$(call openroad_stage,$(1),8_shift_guard,shift_guard.tcl)
+	$$(call openroad_stage,$(1),8_shift_eco,shift_eco.tcl)
+
+$$($(1)_DIR)/9_final.digest: $$($(1)_DIR)/8_shift.odb flow/final.tcl $(VIEWS_TCL) constraints/$(2)/func.sdc FORCE
 	$$(call digest,$$($(1)_SETTINGS))
 $$($(1)_DIR)/9_final.odb $$($(1)_DIR)/9_final.def $$($(1)_DIR)/9_final.v $$($(1)_DIR)/9_final.spef \
   $$($(1)_DIR)/9_final.pins $$($(1)_DIR)/9_final_clocks.rpt &: $$($(1)_DIR)/9_final.digest
@@ -77,12 +90,13 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fak
 $(eval $(call backend,PORT,smc_port,,,$(MACRO_LEFS)))
 $(eval $(call backend,TOP,smc_top,$(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib $(PORT_DIR)/smc_port_arrival.tcl flow/dfi_ports.tcl flow/top_port_clock.tcl flow/top_port_eco.tcl flow/top_register_tree.tcl,$(PORT_DIR)/9_final.gds,$(MACRO_LEFS) $(abspath $(PORT_DIR))/smc_port.lef))
 
-.PHONY: port-cts port-repair port-grt port-route port-eco port-final port-gds top-cts top-repair top-grt top-route top-eco top-final top-gds
+.PHONY: port-cts port-repair port-grt port-route port-eco port-shift port-final port-gds top-cts top-repair top-grt top-route top-eco top-shift top-final top-gds
 port-cts: $(PORT_DIR)/5_cts.odb
 port-repair: $(PORT_DIR)/6_hold.odb
 port-grt: $(PORT_DIR)/7_grt.odb
 port-route: $(PORT_DIR)/8_route.odb
 port-eco: $(PORT_DIR)/8_eco.odb
+port-shift: $(PORT_DIR)/8_shift.odb
 port-final: $(PORT_DIR)/9_final.odb
 port-gds: $(PORT_DIR)/9_final.gds
 top-cts: $(TOP_DIR)/5_cts.odb
@@ -90,5 +104,6 @@ top-repair: $(TOP_DIR)/6_hold.odb
 top-grt: $(TOP_DIR)/7_grt.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
+top-shift: $(TOP_DIR)/8_shift.odb
 top-final: $(TOP_DIR)/9_final.odb
 top-gds: $(TOP_DIR)/9_final.gds
