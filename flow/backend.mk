@@ -52,7 +52,7 @@ $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/8_eco.digest
 # Repair hold in scan shift on the extracted layout of the functional ECO, and
 # route the touched nets again. The shift mode's port budgets need a session
 # of their own, so a functional session first lists the nets that the repair
-# must leave alone. The routed wires and the functional ECO took more than
+# must leave alone and the functional setup slack at each input pin. The routed wires and the functional ECO took more than
 # the placement stage's margin of 10 ps (port-r13: -5.0 ps at FF).
 $$($(1)_DIR)/8_shift.digest: $$($(1)_DIR)/8_eco.odb flow/extract.tcl flow/shift_guard.tcl flow/shift_eco.tcl \
   $(VIEWS_TCL) $(CORNERS_TCL) constraints/$(2)/func.sdc constraints/$(2)/shift.sdc $(3) FORCE

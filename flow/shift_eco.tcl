@@ -111,6 +111,64 @@ foreach net $guarded {
   $net setDoNotTouch 0
 }
 
+# Mend what the repair left where every net of a path is guarded. Each round
+# puts a delay buffer in front of the input pin with the most functional setup
+# slack on each failing path, at least 35 ps, and counts 25 ps off every pin of
+# that path, since the buffer costs up to that at SS. Path objects lapse once
+# a buffer goes in, so each round takes the pins of all its paths first.
+set pin_slack [dict create]
+set channel [open $out/8_shift_pins.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  dict set pin_slack {*}$line
+}
+close $channel
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+    lappend failing $pins
+  }
+  if {![llength $failing]} {
+    break
+  }
+  set count 0
+  foreach pins $failing {
+    set best ""
+    set best_slack 35.0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slack [expr {[dict exists $pin_slack $name] ? [dict get $pin_slack $name] : 200.0}]
+      if {$slack >= $best_slack} {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $best -buffer_name hold_shift
+    incr count
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slack [expr {[dict exists $pin_slack $name] ? [dict get $pin_slack $name] : 200.0}]
+      dict set pin_slack $name [expr {$slack - 25.0}]
+    }
+  }
+  incr mended $count
+  puts "Shift ECO mend round $round: [llength $failing] endpoints under the margin, $count delay buffers, hold [worst min] ps"
+  if {!$count} {
+    break
+  }
+}
+puts "Shift ECO: $mended delay buffers in front of single pins"
+
 # Legalize the new buffers with every other cell locked.
 set locked {}
 foreach inst [$block getInsts] {

@@ -33,3 +33,17 @@ set channel [open $out/8_shift_guard.txt w]
 puts $channel [join [lsort -unique $nets] \n]
 close $channel
 puts "Guard: [llength [lsort -unique $nets]] nets under $guard ps of functional setup slack"
+
+# Record the functional setup slack at each input pin under 200 ps, for the
+# delay buffers that mend what the repair leaves.
+set count 0
+set channel [open $out/8_shift_pins.txt w]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slack [get_property $pin slack_max]
+  if {$slack < 200.0} {
+    puts $channel [list [get_full_name $pin] [format %.1f $slack]]
+    incr count
+  }
+}
+close $channel
+puts "Guard: $count input pins under 200 ps of functional setup slack"
