@@ -256,6 +256,15 @@ repeats exactly only at a fixed count.
      - 0
      - 0 router markers; sign-off drc pass
      - 2,300.4
+   * - ``port-r13e``
+     - ``smc_port``, ``port-r13``'s routed database through the shift-mode hold ECO (commit fb6fad3), 4 threads
+     - GDS and views; sign-off timing, routing and placement; own level timing and hold-buffer checks
+     - +0.2 (SS, sign-off)
+     - 0
+     - +17.5 func SS, +11.4 func TT, +3.6 func FF, +14.3 shift SS, +10.4 shift TT, +3.5 shift FF (sign-off); 2,062 hold buffers (6.55% of 2,303.1 um2)
+     - not recorded (incremental global route)
+     - 2 router markers on a clock net's non-default spacing; sign-off routing pass; drc not run
+     - 2,303.1
    * - ``top-r9``
      - ``smc_top``, ``top-r8``'s placement with the register trees rebuilt (commit 9c9fa8e), 8 threads
      - detailed route, stopped by hand in its second round (5,502 violations at 80%) to free the machine for ``top-r10``
@@ -321,8 +330,8 @@ Records:
   register trees rebuilt, to global route, the clock gates in the flow's
   shift-mode timing with the partition's twelfth pass, the top's tenth with its
   whole sign-off run, the trials of holding the read return's registers
-  in the south band, and the partition's thirteenth and the top's twelfth
-  passes on the mended RTL.
+  in the south band, the partition's thirteenth and the top's twelfth
+  passes on the mended RTL, and the partition's shift-mode hold ECO.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
   partition (``port-r13``) and the top (``top-r10``), written by ``signoff run
   --record``, which later runs are held to.
