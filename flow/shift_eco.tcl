@@ -45,9 +45,11 @@ lassign [hold_buffers $block] cell_count cell_area hold_count hold_area
 puts [format "Shift ECO: %d hold buffers, %.1f um2, %.2f%% of %.1f um2" \
   $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
-# The flow's extraction gives sign-off's slack at SS and FF, so the margin
-# covers the typical corner, which is not loaded here and fell between them
-# (port-r13: -3.0 ps against -1.8 and -5.0), and the new buffers' rerouted nets.
+# The flow's extraction gives sign-off's slack with one corner loaded, so the
+# margin covers the typical corner, which is not loaded here and fell between
+# the others (port-r13: -3.0 ps against -1.8 and -5.0), and the new buffers'
+# rerouted nets. With both corners loaded, the input budgets share one
+# reference register, and hold on inputs reads up to 8 ps worse at SS.
 set margin 5.0
 if {[worst min] >= $margin} {
   puts "Shift ECO: hold met with the margin, layout unchanged"
