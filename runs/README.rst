@@ -258,12 +258,12 @@ repeats exactly only at a fixed count.
      - 2,300.4
    * - ``port-r13e``
      - ``smc_port``, ``port-r13``'s routed database through the shift-mode hold ECO (commit fb6fad3), 4 threads
-     - GDS and views; sign-off timing, routing and placement; own level timing and hold-buffer checks
+     - GDS and views; whole ``signoff run --record``: SIGNOFF PASS; own level timing and hold-buffer checks
      - +0.2 (SS, sign-off)
      - 0
      - +17.5 func SS, +11.4 func TT, +3.6 func FF, +14.3 shift SS, +10.4 shift TT, +3.5 shift FF (sign-off); 2,062 hold buffers (6.55% of 2,303.1 um2)
      - not recorded (incremental global route)
-     - 2 router markers on a clock net's non-default spacing; sign-off routing pass; drc not run
+     - 2 router markers on a clock net's non-default spacing; sign-off routing, drc and lvs pass
      - 2,303.1
    * - ``top-r9``
      - ``smc_top``, ``top-r8``'s placement with the register trees rebuilt (commit 9c9fa8e), 8 threads
@@ -310,10 +310,10 @@ repeats exactly only at a fixed count.
      - 421 (M6 176, M4 82)
      - not run
      - not recorded
-   * - ``top-r14`` trials
-     - ``smc_top``, ``top-r13``'s floorplan with the scheduler in a region at the centre of the south band, four arrangements, 8 threads
+   * - scheduler region trials
+     - ``smc_top``, ``top-r13``'s netlist and floorplan with the scheduler in a region at the centre of the south band, four arrangements, 8 threads
      - placement
-     - -7.8, -1.8, -15.4 and -0.5 at placement (estimates; ``top-r13``: -358.1); the last is kept
+     - -7.8, -1.8, -15.4 and -0.5 at placement (estimates; ``top-r13``: -358.1)
      - -62.4, -27.9, -684.5 and -0.5 at placement (estimates)
      - not run
      - 8,494, 6,252, 7,933 and 4,596 at placement (``flow/report.tcl``; ``top-r13``: 915)

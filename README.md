@@ -37,11 +37,12 @@ is declared at commit 1c4fa17, with the later changes and their reasons in
 
 ## Targets and results
 
-Partition figures come from `port-r13`: the RTL of commit 0bc414b and the
-flow of commit 882fcac, at 8 threads, from its whole `signoff run --record`
-(build/signoff/smc_port, recorded in `runs/signoff.csv`) and the own checks
-on the same database. Its bench, coverage and mutant figures are from that
-run, with the bench of commit b92d4fa. Top figures come from `top-r10`: the
+Partition figures come from `port-r13e`: `port-r13` (the RTL of commit
+0bc414b and the flow of commit 882fcac, at 8 threads) through the
+shift-mode hold stage of commit fb6fad3 at 4 threads, from its whole
+`signoff run --record` at commit 18b5040 (build/signoff/smc_port, recorded
+in `runs/signoff.csv`, SIGNOFF PASS) and the own checks on the same
+database. Its bench, coverage and mutant figures are from that run. Top figures come from `top-r10`: the
 top RTL of commit e0a0b7b and `port-r12`'s views, the flow and constraints
 of commit cb4eab9, at 8 threads to global route and 14 threads from the
 detailed route on (see *From placement to layout*), timed in its whole
@@ -54,18 +55,18 @@ lock,design,bench,mutants,coverage` of CI on a clean clone of commit
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | +0.3 ps (own check on the final netlist), met in sign-off | `top-r12` (sign-off): -175.4 ps, 800 endpoints, the pick loop; -153.9 ps, 499 endpoints (`top-r10`, port 0's read return register, `u_rd_return.lane_valid_q[1]` into `g_port[0].data_q[54]`); core-port outputs -33.7 ps (`core5_wr_tready`); flat -153.9 ps, across the boundary -141.7 ps (`core5_desc_data[77]` into the partition's descriptor table) |
-| Hold at SS and FF | met | `port-r13e` (sign-off timing): functional +17.5 ps (SS), +3.6 ps (FF); shift +14.3 ps (SS), +10.4 ps (TT), +3.5 ps (FF). `port-r13`: shift -1.8 ps (SS, 3 endpoints), -5.0 ps (FF, 19) | `top-r12` (sign-off): functional met at every corner (+2.1 ps at FF), shift -2.1 ps at FF (7 endpoints). `top-r10`: functional -21.8 ps at SS (32 endpoints), -41.7 ps at TT (157), -61.6 ps at FF (616); shift -13.1 ps (SS, 6), -48.2 ps (FF, 246); flat -76.1 ps at FF (functional) and -146.0 ps at FF (shift) |
+| Setup at SS, 5% OCV | met | +0.2 ps (sign-off and own check) | `top-r12` (sign-off): -175.4 ps, 800 endpoints, the pick loop; -153.9 ps, 499 endpoints (`top-r10`, port 0's read return register, `u_rd_return.lane_valid_q[1]` into `g_port[0].data_q[54]`); core-port outputs -33.7 ps (`core5_wr_tready`); flat -153.9 ps, across the boundary -141.7 ps (`core5_desc_data[77]` into the partition's descriptor table) |
+| Hold at SS and FF | met | functional +17.5 ps (SS), +11.4 ps (TT), +3.6 ps (FF); shift +14.3 ps (SS), +10.4 ps (TT), +3.5 ps (FF) (sign-off) | `top-r12` (sign-off): functional met at every corner (+2.1 ps at FF), shift -2.1 ps at FF (7 endpoints). `top-r10`: functional -21.8 ps at SS (32 endpoints), -41.7 ps at TT (157), -61.6 ps at FF (616); shift -13.1 ps (SS, 6), -48.2 ps (FF, 246); flat -76.1 ps at FF (functional) and -146.0 ps at FF (shift) |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 88.73% at the lowest of 24 layouts (layout 20 of `make throughput`, which the workload run measures, so `bench_dfi_read_busy_pct` reads the same); every layout passes |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.91% final) | 50.0% (51.89% final, `top-r10`) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,544 final at STREAMS 12 | 52,851 own, final (`top-r10`, 1,645 of them added by the ECO) |
-| SLVT share | at most 35% | 1.76% | 8.10% final (`top-r10`, 820 cells swapped by the ECO) |
+| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.96% final) | 50.0% (51.89% final, `top-r10`) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,581 final at STREAMS 12 | 52,851 own, final (`top-r10`, 1,645 of them added by the ECO) |
+| SLVT share | at most 35% | 1.82% | 8.10% final (`top-r10`, 820 cells swapped by the ECO) |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 317.8 ps, mc_clk 216.8 ps inside (SS) | `top-r10`, flat, final, at SS: mc_clk 589.7 ps, cfg_clk 406.1 ps, core_clk of the south-row partitions 387.5 to 430.1 ps counted from the top's pin (north row 342.0 to 346.8 ps) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.8 ps at SS, 42.0 at TT, 35.8 at FF | `top-r10`: mc_clk 166.0 ps at SS and 148.5 ps at FF over both levels (flat, final); 113.4 ps at TT (the level's own clock check) |
-| Hold buffers | under 8% of cell area | 2,062 buffers, 6.55% (`port-r13e`) | 7,432 buffers, 7.50% final (`top-r10`, 1,638 of them from the ECO's hold repair, stopped at its area limit) |
-| Routing | no violation | none; 0 global-route overflow | `top-r12`: 227 router markers after the ECO, sign-off's routing check fails (769 global-route overflow); `top-r10`: none, the ECO's route left no marker and sign-off's routing check passes; 405 global-route overflow; 57 pins over the 320 ps slew limit at SS in sign-off (the eight partitions' `scan_mode` pins up to 1.48 ns, 38 south-row core inputs, 11 top pins) |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 315.3 ps, mc_clk 216.9 ps inside (SS) | `top-r10`, flat, final, at SS: mc_clk 589.7 ps, cfg_clk 406.1 ps, core_clk of the south-row partitions 387.5 to 430.1 ps counted from the top's pin (north row 342.0 to 346.8 ps) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.9 ps at SS, 42.1 at TT, 35.8 at FF | `top-r10`: mc_clk 166.0 ps at SS and 148.5 ps at FF over both levels (flat, final); 113.4 ps at TT (the level's own clock check) |
+| Hold buffers | under 8% of cell area | 2,062 buffers, 6.55% | 7,432 buffers, 7.50% final (`top-r10`, 1,638 of them from the ECO's hold repair, stopped at its area limit) |
+| Routing | no violation | sign-off's routing check passes; 2 router markers on a clock net's non-default spacing, which sign-off holds to the LEF's | `top-r12`: 227 router markers after the ECO, sign-off's routing check fails (769 global-route overflow); `top-r10`: none, the ECO's route left no marker and sign-off's routing check passes; 405 global-route overflow; 57 pins over the 320 ps slew limit at SS in sign-off (the eight partitions' `scan_mode` pins up to 1.48 ns, 38 south-row core inputs, 11 top pins) |
 | DRC, LVS | clean | pass, pass | `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
 | Static IR drop | 1% / 2% | 0.87% (sign-off) | `top-r10`: 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.67% at the top's cells |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on `top-r10`'s final netlist |
@@ -124,11 +125,6 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 - Clocks: `mc_clk` skew over both levels is 166.0 ps at SS against 100 ps
   (`top-r10`), from port 2's write data registers to port 6's write FIFO
   macro.
-- The partition's shift-mode hold missed by 1.8 ps at SS and 5.0 ps at FF
-  (`port-r13`) on descriptor inputs into the table's registers. The stage
-  `8_shift` now repairs it on the routed layout and met it in `port-r13e`'s
-  sign-off timing; a whole sign-off run of a partition built with it is
-  still to come.
 - The top's static IR drop: the own check reads 8.40% on VDD at the
   partitions' terminals (`top-r10`), where OpenROAD's solver puts each
   partition's power on one node of each of its ten M5 supply pins, so the
