@@ -319,6 +319,33 @@ repeats exactly only at a fixed count.
      - 8,494, 6,252, 7,933 and 4,596 at placement (``flow/report.tcl``; ``top-r13``: 915)
      - not run
      - 6,088.1, 6,032.3, 6,085.8 and 6,025.7 at placement
+   * - ``top-r14a``, ``top-r14b``
+     - ``smc_top``, the rebuilt pick loop (RTL of commits 955cb1d and 04a431a), scheduler placed free, 8 threads
+     - placement
+     - -72.5 and -70.9 at placement (estimates)
+     - -926.6 and -70.9 at placement (estimates)
+     - not run
+     - not run
+     - not run
+     - 6,177.2 for the first at placement
+   * - ``top-r14c``
+     - ``smc_top``, RTL of 04a431a, scheduler region centred on the die, 8 threads
+     - global route (stopped)
+     - +0.4 at placement, -23.0 after repair (estimates)
+     - 0 at placement
+     - +3.6 functional and +9.7 in shift after the repair stage (estimates)
+     - 6,452 (M2 2,709, M6 1,970, M4 1,515)
+     - not run
+     - not recorded
+   * - ``top-r14``
+     - ``smc_top``, RTL of 04a431a, scheduler region in the south-east corner, ``port-r13e``'s views, flow and constraints of 37a92ff, 10 threads (7 for the region trial that chose the corner)
+     - GDS; sign-off without drc and the function checks
+     - +1.4 at placement, -10.4 after repair, -3.6 at global route after its repair (estimates); -49.1 routed, -35.4 in the final stage (extracted)
+     - 0 at placement; -50.1 in the final stage
+     - -82.8 at global route (estimate), -100.5 routed, +27.4 at SS in the final stage (functional); 6,710 hold buffers (7.00% of 6,992.2 um2) final, 4,466 of them from the two ECOs
+     - 461 (M6 259, M7 187)
+     - 9 markers after the detailed route, 18 after the functional ECO's, 3 after the shift-mode ECO's
+     - 5,887.7 at placement, 6,992.2 final
 
 Records:
 
