@@ -62,11 +62,11 @@ $$($(1)_DIR)/8_shift.odb: $$($(1)_DIR)/8_shift.digest
 	$$(call openroad_stage,$(1),8_shift_guard,shift_guard.tcl)
 	$$(call openroad_stage,$(1),8_shift_eco,shift_eco.tcl)
 
-$$($(1)_DIR)/9_final.digest: $$($(1)_DIR)/8_shift.odb flow/final.tcl $(VIEWS_TCL) constraints/$(2)/func.sdc FORCE
+$$($(1)_DIR)/9_final.digest: $$($(1)_DIR)/$$($(1)_ROUTED).odb flow/final.tcl $(VIEWS_TCL) constraints/$(2)/func.sdc FORCE
 	$$(call digest,$$($(1)_SETTINGS))
 $$($(1)_DIR)/9_final.odb $$($(1)_DIR)/9_final.def $$($(1)_DIR)/9_final.v $$($(1)_DIR)/9_final.spef \
   $$($(1)_DIR)/9_final.pins $$($(1)_DIR)/9_final_clocks.rpt &: $$($(1)_DIR)/9_final.digest
-	$$(call openroad_stage,$(1),9_final,final.tcl)
+	$$(call openroad_stage,$(1),9_final,final.tcl,FINAL_INPUT=$$($(1)_ROUTED))
 
 # Stream the layout with the kit's cell layouts. The layer file names its LEFs
 # by absolute path, since KLayout counts relative ones from the DEF's folder.
@@ -82,6 +82,19 @@ $$($(1)_DIR)/9_final.gds: $$($(1)_DIR)/9_final.def $(4)
 	  -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/logs/9_gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/9_gds.log; exit 1)
 endef
 
+# The last routed stage of each level. The top's clock ECO follows its shift
+# ECO and brings the DFI port registers' clocks back to the mean of mc_clk and
+# the slow leaves under the clock slew limit.
+PORT_ROUTED := 8_shift
+TOP_ROUTED := 8_clock
+
+$(TOP_DIR)/8_clock.digest: $(TOP_DIR)/8_shift.odb flow/extract.tcl flow/top_clock_eco.tcl flow/dfi_ports.tcl \
+  $(CORNERS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib FORCE
+	$(call digest,$(TOP_SETTINGS))
+$(TOP_DIR)/8_clock.odb: $(TOP_DIR)/8_clock.digest
+	$(call openroad_stage,TOP,8_clock_extract,extract.tcl,EXTRACT_STAGE=8_shift)
+	$(call openroad_stage,TOP,8_clock,top_clock_eco.tcl)
+
 PYTHON_EXE ?= python3
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -90,7 +103,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fak
 $(eval $(call backend,PORT,smc_port,,,$(MACRO_LEFS)))
 $(eval $(call backend,TOP,smc_top,$(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib $(PORT_DIR)/smc_port_arrival.tcl flow/dfi_ports.tcl flow/top_port_clock.tcl flow/top_port_eco.tcl flow/top_register_tree.tcl,$(PORT_DIR)/9_final.gds,$(MACRO_LEFS) $(abspath $(PORT_DIR))/smc_port.lef))
 
-.PHONY: port-cts port-repair port-grt port-route port-eco port-shift port-final port-gds top-cts top-repair top-grt top-route top-eco top-shift top-final top-gds
+.PHONY: port-cts port-repair port-grt port-route port-eco port-shift port-final port-gds top-cts top-repair top-grt top-route top-eco top-shift top-clock top-final top-gds
 port-cts: $(PORT_DIR)/5_cts.odb
 port-repair: $(PORT_DIR)/6_hold.odb
 port-grt: $(PORT_DIR)/7_grt.odb
@@ -105,5 +118,6 @@ top-grt: $(TOP_DIR)/7_grt.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
 top-shift: $(TOP_DIR)/8_shift.odb
+top-clock: $(TOP_DIR)/8_clock.odb
 top-final: $(TOP_DIR)/9_final.odb
 top-gds: $(TOP_DIR)/9_final.gds

@@ -2,7 +2,7 @@
 source flow/common/views.tcl
 set design $::env(DESIGN)
 set out $::env(STAGE_DIR)
-read_db $out/8_shift.odb
+read_db $out/$::env(FINAL_INPUT).odb
 
 # Write the database and DEF ahead of extraction, which drops the router's patches.
 write_db $out/9_final.odb
