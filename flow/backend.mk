@@ -88,11 +88,12 @@ endef
 PORT_ROUTED := 8_shift
 TOP_ROUTED := 8_clock
 
-$(TOP_DIR)/8_clock.digest: $(TOP_DIR)/8_shift.odb flow/extract.tcl flow/top_clock_eco.tcl flow/dfi_ports.tcl \
-  $(CORNERS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib FORCE
+$(TOP_DIR)/8_clock.digest: $(TOP_DIR)/8_shift.odb flow/extract.tcl flow/top_clock_slew.tcl flow/top_clock_eco.tcl \
+  flow/dfi_ports.tcl $(VIEWS_TCL) $(CORNERS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib FORCE
 	$(call digest,$(TOP_SETTINGS))
 $(TOP_DIR)/8_clock.odb: $(TOP_DIR)/8_clock.digest
 	$(call openroad_stage,TOP,8_clock_extract,extract.tcl,EXTRACT_STAGE=8_shift)
+	$(call openroad_stage,TOP,8_clock_slew,top_clock_slew.tcl,FLOW_CORNER=FF)
 	$(call openroad_stage,TOP,8_clock,top_clock_eco.tcl)
 
 PYTHON_EXE ?= python3

@@ -67,20 +67,18 @@ foreach pin $sinks {
 set mean [expr {$sum / [llength $sinks]}]
 set window 30.0
 
-# Find the register clock pins that slew over 50 ps at SS on the routed
-# wires, before any clock net is rewired and loses its parasitics.
+# Read the slow register clock pins that the fast-corner session listed.
 set slow_pins {}
-foreach pin $sinks {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-    continue
+set list [open $out/8_clock_slow.txt]
+foreach line [split [string trim [read $list]] \n] {
+  lassign $line inst_name pin_name slew
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "Clock ECO: listed instance $inst_name not found"
   }
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > 50.0} {
-    lappend slow_pins $iterm $slew
-  }
+  lappend slow_pins [$inst findITerm $pin_name] $slew
 }
-puts "Clock ECO: [expr {[llength $slow_pins] / 2}] register clock pins over 50 ps of slew"
+close $list
 
 source flow/dfi_ports.tcl
 set port_pins [dfi_port_clock_pins]
@@ -196,7 +194,7 @@ dict for {name times} $gates {
 }
 puts "Clock ECO: $lifted clock gates hung higher"
 
-# Give each leaf whose register clock pins slew over 50 ps at SS a second
+# Give each leaf whose register clock pins slew over 55 ps at FF a second
 # driver of the same size, fed from the leaf driver's input, at the centre of
 # its slow pins. The pins nearer to it than to the first driver move to it.
 set dbu [$block getDbUnitsPerMicron]
@@ -329,22 +327,32 @@ foreach inst [$block getInsts] {
 puts "Clock ECO: $added new cells, [llength $moved] cells moved or resized, [dict size $touched] nets touched"
 global_route -end_incremental -allow_congestion
 
-# Route the touched nets again, and every signal net if the router stops on
-# a pin without an access point (DRT-1231).
+# Route the touched nets again. Where the router stops on a pin of an
+# untouched net without an access point (DRT-1231), that net is routed again
+# too. Routing every signal net again instead left 232 markers in the first
+# run of this stage on top-r14.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-if {[catch {detailed_route -output_drc $out/8_clock_drc.rpt -droute_end_iter 5 -verbose 1} message]} {
-  puts "Clock ECO: detailed route of the touched nets stopped ($message)"
-  puts "Clock ECO: routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  # Keep the router's messages, which name the pin, and echo them to the log.
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out/8_clock_drc.rpt -droute_end_iter 5 -verbose 1} message]
+  set text [utl::redirectStringEnd]
+  puts $text
+  if {!$failed} {
+    break
   }
-  detailed_route -output_drc $out/8_clock_drc.rpt -droute_end_iter 5 -verbose 1
+  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    error "Clock ECO: detailed route stopped ($message)"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "Clock ECO: detailed route stopped at $inst_name/$pin_name, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # Route the nets of any marker left once more.
