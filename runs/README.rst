@@ -342,10 +342,19 @@ repeats exactly only at a fixed count.
      - GDS; sign-off without drc and the function checks
      - +1.4 at placement, -10.4 after repair, -3.6 at global route after its repair (estimates); -49.1 routed, -35.4 in the final stage (extracted)
      - 0 at placement; -50.1 in the final stage
-     - -82.8 at global route (estimate), -100.5 routed, +27.4 at SS in the final stage (functional); 6,710 hold buffers (7.00% of 6,992.2 um2) final, 4,466 of them from the two ECOs
+     - -82.8 at global route (estimate), -100.5 routed, +27.4 at SS in the final stage (functional); sign-off: functional -31.9 at FF (8 endpoints), shift +5.0 at FF; 6,710 hold buffers (7.00% of 6,992.2 um2) final, 4,466 of them from the two ECOs
      - 461 (M6 259, M7 187)
-     - 9 markers after the detailed route, 18 after the functional ECO's, 3 after the shift-mode ECO's
+     - 9 markers after the detailed route, 18 after the functional ECO's, 3 after the shift-mode ECO's; sign-off's routing check passes
      - 5,887.7 at placement, 6,992.2 final
+   * - ``top-r14e``, first run
+     - ``smc_top``, ``top-r14`` with the clock ECO stage (commit 60a5d8e), 10 threads
+     - clock ECO (stopped its incremental route on DRT-1231, then routed every signal net)
+     - -35.4 before the stage (extracted)
+     - not measured
+     - -36.6 after the clock edits, +5.0 after its repair, estimates with the rewired clock nets unextracted; 389 hold buffers added
+     - not recorded
+     - 232 markers
+     - not measured
 
 Records:
 
