@@ -82,11 +82,13 @@ $$($(1)_DIR)/9_final.gds: $$($(1)_DIR)/9_final.def $(4)
 	  -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/logs/9_gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/9_gds.log; exit 1)
 endef
 
-# The last routed stage of each level. The top's clock ECO follows its shift
-# ECO and brings the DFI port registers' clocks back to the mean of mc_clk and
-# the slow leaves under the clock slew limit.
+# The last routed stage of each level. The top's clock ECO (make top-clock)
+# brings the DFI port registers' clocks back to the mean of mc_clk and the slow
+# leaves under the clock slew limit, but on top-r14 its routes left 232 and
+# then 183 markers, most of them among the DFI capture registers at the south
+# edge, so the final stage does not take it yet.
 PORT_ROUTED := 8_shift
-TOP_ROUTED := 8_clock
+TOP_ROUTED := 8_shift
 
 $(TOP_DIR)/8_clock.digest: $(TOP_DIR)/8_shift.odb flow/extract.tcl flow/top_clock_slew.tcl flow/top_clock_eco.tcl \
   flow/dfi_ports.tcl $(VIEWS_TCL) $(CORNERS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib FORCE
