@@ -83,10 +83,10 @@ $$($(1)_DIR)/9_final.gds: $$($(1)_DIR)/9_final.def $(4)
 endef
 
 # The last routed stage of each level. The top's clock ECO (make top-clock)
-# brings the DFI port registers' clocks back to the mean of mc_clk and the slow
-# leaves under the clock slew limit, but on top-r14 its routes left 232 and
-# then 183 markers, most of them among the DFI capture registers at the south
-# edge, so the final stage does not take it yet.
+# moves the DFI port registers' clocks toward the mean of mc_clk and splits
+# the slow leaves. Its effect has not been signed off, and on top-r14 its
+# routes left 232 and then 183 markers, most of them among the DFI capture
+# registers at the south edge, so the final stage does not take it yet.
 PORT_ROUTED := 8_shift
 TOP_ROUTED := 8_shift
 
