@@ -355,6 +355,15 @@ repeats exactly only at a fixed count.
      - not recorded
      - 232 markers
      - not measured
+   * - ``top-r14e``, second run
+     - ``smc_top``, ``top-r14`` with the clock ECO stage of commit c0f7b8b (slow leaves chosen at FF), 10 threads
+     - clock ECO (route stopped on DRT-1231, that net routed again)
+     - -35.4 before the stage (extracted)
+     - not measured
+     - -36.6 after the clock edits, +5.0 after its repair, estimates with the rewired clock nets unextracted; 395 hold buffers added
+     - not recorded
+     - 183 markers after the incremental route and again after the reroute of the markers' nets
+     - not measured
 
 Records:
 

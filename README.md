@@ -28,9 +28,10 @@ without drc and the function checks ends SIGNOFF FAIL: setup misses by
 clock pins, and the DFI port registers' clock arrival by 27.6 ps against
 the 53.3 ps limit on 186 of them, while the pick loop, the core-port
 outputs, routing and LVS pass. The flow's clock ECO stage (`8_clock`,
-added for those three misses) has run on that layout but has no sign-off
-run yet (runs/layout.rst). The top's figures below are `top-r14`'s where it
-was signed off, with `top-r10`'s (the top RTL of commit e0a0b7b, before the
+added for those three misses) ran twice on that layout and left 232 and
+then 183 router markers, so the final stage does not take it yet and it
+has not been signed off (runs/layout.rst). The top's figures below are
+`top-r14`'s where they were measured, with `top-r10`'s (the top RTL of commit e0a0b7b, before the
 mends) beside them and where `top-r14` has no figure.
 RTL freeze is declared at commit 1c4fa17, with the later changes
 and their reasons in *Sumas-SMC plan*, section RTL freeze.
@@ -54,7 +55,9 @@ lock,design,bench,mutants,coverage` of CI on a clean clone of commit
 60a5d8e. `top-r14`'s figures come from the RTL of commit 04a431a, the flow
 and constraints of commit 37a92ff and `port-r13e`'s views, at 10 threads
 from placement on, from its `signoff run` without drc and the function
-checks (build/signoff/smc_top.r14, configuration of commit 37a92ff).
+checks (build/signoff/smc_top.r14, configuration of commit 37a92ff), and
+from `make own-checks` and `make scan-sim-top` at commit 56db7c1 on the
+same database.
 
 | Target | Limit | Partition `smc_port` | Top `smc_top` |
 |---|---|---|---|
@@ -62,17 +65,17 @@ checks (build/signoff/smc_top.r14, configuration of commit 37a92ff).
 | Hold at SS and FF | met | functional +17.5 ps (SS), +11.4 ps (TT), +3.6 ps (FF); shift +14.3 ps (SS), +10.4 ps (TT), +3.5 ps (FF) (sign-off) | `top-r14` (sign-off): functional +27.4 ps (SS), +5.5 ps (TT), -31.9 ps (FF, 8 endpoints); shift +24.5 ps (SS), +12.7 ps (TT), +5.0 ps (FF). `top-r12` (sign-off): functional met at every corner (+2.1 ps at FF), shift -2.1 ps at FF (7 endpoints). `top-r10`: functional -21.8 ps at SS (32 endpoints), -41.7 ps at TT (157), -61.6 ps at FF (616); shift -13.1 ps (SS, 6), -48.2 ps (FF, 246); flat -76.1 ps at FF (functional) and -146.0 ps at FF (shift) |
 | DFI read bus busy, eight ports streaming reads | at least 87.5% | | 88.73% at the lowest of 24 layouts (layout 20 of `make throughput`, which the workload run measures, so `bench_dfi_read_busy_pct` reads the same); every layout passes |
 | Page-hit latency, head to column command | at most 7 cycles | | read 4, write 5 |
-| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.96% final) | 50.0% (51.89% final, `top-r10`) |
-| Cells (estimate 20,000 / 18,000 own) | | 15,581 final at STREAMS 12 | 52,851 own, final (`top-r10`, 1,645 of them added by the ECO) |
-| SLVT share | at most 35% | 1.82% | 8.10% final (`top-r10`, 820 cells swapped by the ECO) |
+| Starting utilization | 54% / 50% | 53.5% in the outline of the freeze (58.96% final) | 50.0% (51.67% final, `top-r14`) |
+| Cells (estimate 20,000 / 18,000 own) | | 15,581 final at STREAMS 12 | 51,398 own, final (`top-r14`) |
+| SLVT share | at most 35% | 1.82% | 3.03% final (`top-r14`, 307 cells swapped by the ECO among them) |
 | Channels between partitions | at most 12 um | | 10.06 um widest |
-| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 315.3 ps, mc_clk 216.9 ps inside (SS) | `top-r10`, flat, final, at SS: mc_clk 589.7 ps, cfg_clk 406.1 ps, core_clk of the south-row partitions 387.5 to 430.1 ps counted from the top's pin (north row 342.0 to 346.8 ps) |
-| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.9 ps at SS, 42.1 at TT, 35.8 at FF | `top-r14` (sign-off): DFI port registers up to 80.9 ps after the mean `mc_clk` arrival at SS, against sign-off's 53.3 ps (186 of 537); clock slew at TT up to 141.2 ps on 36 register clock pins, against 60 ps. `top-r10`: mc_clk 166.0 ps at SS and 148.5 ps at FF over both levels (flat, final); 113.4 ps at TT (the level's own clock check) |
+| Insertion delay | core_clk 350 ps; mc_clk 600 ps, cfg_clk 420 ps from the top pin | core_clk 315.3 ps, mc_clk 216.9 ps inside (SS) | `top-r14`, flat, final, at SS: mc_clk 533.6 ps, cfg_clk 446.7 ps (`u_regs.write_address_q[0]`), core_clk of ports 1, 3, 5 and 7 380.7 to 395.1 ps counted from the top's pin (ports 0, 2, 4 and 6 328.6 to 333.6 ps) |
+| Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.9 ps at SS, 42.1 at TT, 35.8 at FF | `top-r14` (sign-off): DFI port registers up to 80.9 ps after the mean `mc_clk` arrival at SS, against sign-off's 53.3 ps (186 of 537); clock slew at TT up to 141.2 ps on 36 register clock pins, against 60 ps. `top-r14` (own checks): mc_clk 161.4 ps at SS and 153.5 ps at FF over both levels (flat, final), 147.0 ps at SS at the top alone. `top-r10`: mc_clk 166.0 ps at SS and 148.5 ps at FF over both levels (flat, final); 113.4 ps at TT (the level's own clock check) |
 | Hold buffers | under 8% of cell area | 2,062 buffers, 6.55% | `top-r14`: 6,710 buffers, 7.00% final. 7,432 buffers, 7.50% final (`top-r10`, 1,638 of them from the ECO's hold repair, stopped at its area limit) |
 | Routing | no violation | sign-off's routing check passes; 2 router markers on a clock net's non-default spacing, which sign-off holds to the LEF's | `top-r14`: sign-off's routing check passes (the flow's route left 3 markers, which sign-off's rules do not count), 461 global-route overflow; 22 pins over the 320 ps slew limit at SS in sign-off (core inputs of the partitions, up to 423.1 ps). `top-r12`: 227 router markers after the ECO, sign-off's routing check fails (769 global-route overflow); `top-r10`: none, the ECO's route left no marker and sign-off's routing check passes; 405 global-route overflow; 57 pins over the 320 ps slew limit at SS in sign-off (the eight partitions' `scan_mode` pins up to 1.48 ns, 38 south-row core inputs, 11 top pins) |
-| DRC, LVS | clean | pass, pass | `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
-| Static IR drop | 1% / 2% | 0.87% (sign-off) | `top-r10`: 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.79% at the register files, 1.67% at the top's cells |
-| Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on `top-r10`'s final netlist |
+| DRC, LVS | clean | pass, pass | `top-r14`: drc not run, LVS pass. `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
+| Static IR drop | 1% / 2% | 0.87% (sign-off) | `top-r14`: 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.77% at the register files, 1.32% at the top's cells |
+| Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on `top-r14`'s final netlist |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.6% |
 | Mutants caught | 85% all, 70% control | 90%, 75% | 90%, 90% |
 
@@ -83,16 +86,19 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 - The top on the mended RTL has no whole sign-off run. `top-r14` (RTL of
   commit 04a431a, `port-r13e`'s views) reached GDS and ran sign-off
-  without drc and the function checks; its flat timing, IR check and scan
-  simulation have not run. `make own-checks` and `make scan-sim-top` are
-  still to run on the top.
-- The clock ECO stage `8_clock` follows the shift-mode ECO at the top, for
-  `top-r14`'s port skew, clock slew and hold misses (runs/layout.rst). Its
-  first run split 17 nets, stopped its incremental route on a pin without
-  an access point and routed every signal net again, which left 232 router
-  markers. The stage now splits only the leaves that are slow at FF and
-  routes such a pin's net again. `9_final` and sign-off have not run on
-  its output, so the figures above are those of `top-r14` without it.
+  without drc and the function checks, the own checks and the scan shift
+  simulation. Its misses are listed below and in `signoff/pending`.
+- The clock ECO stage `8_clock` (`make top-clock`, flow/top_clock_eco.tcl)
+  is meant for `top-r14`'s port skew, clock slew and hold misses. In its
+  second run it moved 194 port registers ahead of their delay chains, hung
+  8 clock gates one or two levels higher, split 6 slow leaves and added
+  395 hold buffers, and its route stopped on a scan enable pin without an
+  access point (`DRT-1231`), routed that net again and left 183 markers,
+  91 of them among the DFI read capture registers at the south edge. By
+  the stage's own estimate the gates that it hung highest bring their
+  registers 18 to 39 ps ahead of the other capture registers; where its
+  hold buffers stand has not been checked. The final stage reads the
+  shift-mode ECO until this stage routes clean.
 - `make signoff` has not run through both levels in one invocation. Its
   parts have run: the partition's flow and whole sign-off (`port-r13e`), and
   for the top the flow to GDS, the whole `signoff run`, `make own-checks`
