@@ -82,21 +82,9 @@ $$($(1)_DIR)/9_final.gds: $$($(1)_DIR)/9_final.def $(4)
 	  -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/logs/9_gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/9_gds.log; exit 1)
 endef
 
-# The last routed stage of each level. The top's clock ECO (make top-clock)
-# moves the DFI port registers' clocks toward the mean of mc_clk and splits
-# the slow leaves. Its effect has not been signed off, and on top-r14 its
-# routes left 232 and then 183 markers, most of them among the DFI capture
-# registers at the south edge, so the final stage does not take it yet.
+# The last routed stage of each level
 PORT_ROUTED := 8_shift
 TOP_ROUTED := 8_shift
-
-$(TOP_DIR)/8_clock.digest: $(TOP_DIR)/8_shift.odb flow/extract.tcl flow/top_clock_slew.tcl flow/top_clock_eco.tcl \
-  flow/dfi_ports.tcl $(VIEWS_TCL) $(CORNERS_TCL) constraints/smc_top/func.sdc $(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib FORCE
-	$(call digest,$(TOP_SETTINGS))
-$(TOP_DIR)/8_clock.odb: $(TOP_DIR)/8_clock.digest
-	$(call openroad_stage,TOP,8_clock_extract,extract.tcl,EXTRACT_STAGE=8_shift)
-	$(call openroad_stage,TOP,8_clock_slew,top_clock_slew.tcl,FLOW_CORNER=FF)
-	$(call openroad_stage,TOP,8_clock,top_clock_eco.tcl)
 
 PYTHON_EXE ?= python3
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -106,7 +94,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fak
 $(eval $(call backend,PORT,smc_port,,,$(MACRO_LEFS)))
 $(eval $(call backend,TOP,smc_top,$(PORT_DIR)/smc_port_ss.lib $(PORT_DIR)/smc_port_ff.lib $(PORT_DIR)/smc_port_arrival.tcl flow/dfi_ports.tcl flow/top_port_clock.tcl flow/top_port_eco.tcl flow/top_register_tree.tcl,$(PORT_DIR)/9_final.gds,$(MACRO_LEFS) $(abspath $(PORT_DIR))/smc_port.lef))
 
-.PHONY: port-cts port-repair port-grt port-route port-eco port-shift port-final port-gds top-cts top-repair top-grt top-route top-eco top-shift top-clock top-final top-gds
+.PHONY: port-cts port-repair port-grt port-route port-eco port-shift port-final port-gds top-cts top-repair top-grt top-route top-eco top-shift top-final top-gds
 port-cts: $(PORT_DIR)/5_cts.odb
 port-repair: $(PORT_DIR)/6_hold.odb
 port-grt: $(PORT_DIR)/7_grt.odb
@@ -121,6 +109,5 @@ top-grt: $(TOP_DIR)/7_grt.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
 top-shift: $(TOP_DIR)/8_shift.odb
-top-clock: $(TOP_DIR)/8_clock.odb
 top-final: $(TOP_DIR)/9_final.odb
 top-gds: $(TOP_DIR)/9_final.gds

@@ -106,15 +106,12 @@ set clock_vt [expr {$design eq "smc_top" ? "SL" : "R"}]
 # strong because each tree drives one to three thousand sinks. The top's
 # leaves are driven by BUFx12f, and the tree builder places buffers along its
 # wires every 60 um, since its long level nets crossed the 320 ps slew limit on
-# the global route's estimate. Clusters of 60 um left 45 register clock pins
-# over the 60 ps slew limit at TT in the east strip (top-r4e). The global
-# router takes a leaf net, which drives registers, on the signal layers: on
-# top-r14 six leaves of 40 um clusters east of the centre ran over M2 to M4
-# (clknet_leaf_99: 23 sinks on 161 um of wire, 40 ps of wire delay to its far
-# pins) and slewed up to 141 ps at TT, so the top's clusters hold at most 16
-# sinks within 30 um.
+# the global route's estimate. The global router takes a leaf net, which
+# drives registers, on the signal layers, where a long or detoured leaf in the
+# crowded region east of the centre sets the clock slew at its far pins, so
+# the top's clusters hold at most 10 sinks within 20 um.
 if {$design eq "smc_top"} {
-  set clusters [list -sink_clustering_size 16 -sink_clustering_max_diameter 30 -sink_clustering_buffer BUFx12f_ASAP7_75t_$clock_vt \
+  set clusters [list -sink_clustering_size 10 -sink_clustering_max_diameter 20 -sink_clustering_buffer BUFx12f_ASAP7_75t_$clock_vt \
     -distance_between_buffers 60]
 } else {
   set clusters {-sink_clustering_size 20 -sink_clustering_max_diameter 40}

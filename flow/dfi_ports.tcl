@@ -80,3 +80,20 @@ proc gated_registers {} {
   }
   return $gated
 }
+
+# Split clock pins into groups of at most `size`, neighbours by x, so that
+# one RVT BUFx4 delay buffer drives each group within the slew limit.
+proc split_by_x {iterms size} {
+  set sorted [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+  }}} $iterms]
+  set count [expr {int(ceil([llength $sorted] / double($size)))}]
+  set per [expr {int(ceil([llength $sorted] / double($count)))}]
+  set groups {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $per} {
+    lappend groups [lrange $sorted $first [expr {$first + $per - 1}]]
+  }
+  return $groups
+}

@@ -1,5 +1,8 @@
 # Clock ECO on the routed top
 #
+# Outside the flow: no make target runs it. It ran on top-r14's routed
+# database as the stage 8_clock (make top-clock) at commit c0f7b8b.
+#
 # Sign-off holds each DFI port register's mc_clk arrival within 5% of the
 # period (53.3 ps) of the mean over every mc_clk sink, not of the port
 # registers' own mean, and every register clock pin within 60 ps of slew at

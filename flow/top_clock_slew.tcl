@@ -1,5 +1,8 @@
 # Slow register clock pins of the routed top
 #
+# Outside the flow: no make target runs it. It ran on top-r14's routed
+# database as the stage 8_clock (make top-clock) at commit c0f7b8b.
+#
 # Sign-off limits clock slew at TT. On the top's leaf nets the wire sets the
 # slew, and FF reads within 1% of TT there, while SS reads up to half as much
 # again where a small buffer drives (a delay chain's BUFx4: 66.6 ps at SS,

@@ -30,14 +30,24 @@ for {set step 0} {$step < 6} {incr step} {
     break
   }
 
-  # Group the early registers by the net that clocks them, and put one delay
-  # buffer at their centre to drive them alone.
-  set groups [dict create]
+  # Group the early registers by the net that clocks them, in groups of at
+  # most eight neighbours, and put one delay buffer at each group's centre to
+  # drive it alone.
+  set by_net [dict create]
   dict for {pin time} $early {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
+    dict lappend by_net [[$iterm getNet] getName] $iterm
   }
-  dict for {net_name iterms} $groups {
+  set groups {}
+  dict for {net_name iterms} $by_net {
+    set part 0
+    foreach group [split_by_x $iterms 8] {
+      lappend groups [list $net_name $part] $group
+      incr part
+    }
+  }
+  foreach {key iterms} $groups {
+    lassign $key net_name part
     set net [$block findNet $net_name]
     set x 0
     set y 0
@@ -46,7 +56,7 @@ for {set step 0} {$step < 6} {incr step} {
       incr x $pin_x
       incr y $pin_y
     }
-    set name [string map {/ _ . _ [ _ ] _} $net_name]
+    set name [string map {/ _ . _ [ _ ] _} $net_name]_$part
     set buffer [odb::dbInst_create $block $port_buffer clkbuf_dfi_${step}_$name]
     set delayed [odb::dbNet_create $block clknet_dfi_${step}_$name]
     $delayed setSigType CLOCK
@@ -59,7 +69,7 @@ for {set step 0} {$step < 6} {incr step} {
     $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     $buffer setPlacementStatus PLACED
   }
-  puts "Clock: [dict size $groups] delay buffers for the early DFI port registers"
+  puts "Clock: [expr {[llength $groups] / 2}] delay buffers for the early DFI port registers"
   global_connect
   detailed_placement
   estimate_parasitics -placement

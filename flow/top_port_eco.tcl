@@ -84,10 +84,18 @@ dict for {pin time} $arrivals {
   dict lappend groups [list [[$iterm getNet] getName] $length] $iterm
 }
 
-# insert a chain at the centre of each group
+# insert a chain at the centre of each group of at most eight neighbours
 set port_chains 0
+set split {}
 dict for {key iterms} $groups {
-  lassign $key net_name length
+  set part 0
+  foreach group [split_by_x $iterms 8] {
+    lappend split [concat $key $part] $group
+    incr part
+  }
+}
+foreach {key iterms} $split {
+  lassign $key net_name length part
   set net [$block findNet $net_name]
   set x 0
   set y 0
@@ -98,7 +106,7 @@ dict for {key iterms} $groups {
   }
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
-  set name [string map {/ _ . _ [ _ ] _} $net_name]_$length
+  set name [string map {/ _ . _ [ _ ] _} $net_name]_${length}_$part
   for {set index 0} {$index < $length} {incr index} {
     set buffer [odb::dbInst_create $block $port_buffer clkbuf_dfi_eco_${index}_$name]
     set delayed [odb::dbNet_create $block clknet_dfi_eco_${index}_$name]
