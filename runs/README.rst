@@ -364,6 +364,33 @@ repeats exactly only at a fixed count.
      - not recorded
      - 183 markers after the incremental route and again after the reroute of the markers' nets
      - not measured
+   * - ``port-r15``
+     - ``smc_port``, RTL of 04a431a, flow of bf3b84b, 8 threads from synthesis
+     - GDS, whole ``signoff run --record`` (SIGNOFF PASS)
+     - +1.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - not recorded
+     - sign-off's drc passes
+     - 2,272.7 (sign-off)
+   * - ``port-r16``
+     - ``smc_port``, RTL of 04a431a, flow of 228f3f5 (the partition's path unchanged), 8 threads from synthesis
+     - GDS, whole ``signoff run --record`` (SIGNOFF PASS, 28 items)
+     - +0.2 (sign-off, and the final stage)
+     - 0
+     - +3.5 (sign-off); +17.5 functional at SS in the final stage
+     - 0
+     - 2 markers after the shift-mode ECO's route; sign-off's drc and routing pass
+     - 2,272.4 (sign-off)
+   * - ``top-r15``
+     - ``smc_top``, RTL of 04a431a, clock flow of 32e43ff, ``port-r15``'s views, 10 threads to the functional ECO, 14 after
+     - shift-mode ECO's route (build lost with the machine before the final stage)
+     - +0.4 at placement, -13.1 after repair, -55.5 at global route after its repair (estimates); -65.9 routed, -37.9 after the functional ECO (extracted)
+     - 0 at placement
+     - +3.6 functional and +10.0 in shift after the repair stage, -39.8 at global route (estimates), -53.7 routed; shift -2.6 routed before the shift-mode ECO; 6,817 hold buffers (7.08% of 7,019.2 um2) before it
+     - 286 (M7 164, M6 106, M4 9)
+     - 6 markers after the detailed route, 11 after each ECO's
+     - 7,019.2 before the shift-mode ECO
 
 Records:
 
@@ -386,9 +413,11 @@ Records:
   whole sign-off run, the trials of holding the read return's registers
   in the south band, the partition's thirteenth and the top's twelfth
   passes on the mended RTL, the top's thirteenth, the scheduler region
-  trials of the fourteenth, and the partition's shift-mode hold ECO.
+  trials of the fourteenth, the partition's shift-mode hold ECO, the top's
+  fifteenth pass to its shift-mode ECO, and the partition's fifteenth and
+  sixteenth passes.
 * ``signoff.csv``: the main figures of the whole sign-off runs of the
-  partition (``port-r13``) and the top (``top-r10``), written by ``signoff run
+  partition (``port-r16``) and the top (``top-r10``), written by ``signoff run
   --record``, which later runs are held to.
 
 Pictures of the placed designs are in ``pictures/`` (grey cells, blue macros
