@@ -394,12 +394,12 @@ repeats exactly only at a fixed count.
 
    * - ``top-r16``
      - ``smc_top``, RTL of 04a431a, flow of cf4c6ba (leaves of 10 sinks within 20 um, DFI delay groups of 8), ``port-r16``'s views, 11 threads from the floorplan on
-     - GDS; sign-off without drc, and gatesim
+     - GDS; sign-off in three parts (without drc; drc; gatesim)
      - +1.4 at placement, -14.7 after repair, -22.9 at global route after its repair (estimates); -60.0 routed, -58.3 in the final stage (extracted); sign-off -28.2 (core inputs), core-port output -58.3
      - 0 at placement
      - +3.8 functional and +9.6 in shift after the repair stage, -42.3 at global route (estimates), -46.1 routed, +35.0 at SS in the final stage; sign-off met in both modes at every corner; 5,890 hold buffers (6.12% of 7,020.8 um2) final
      - 547 (M6 309, M7 222, M4 9, M2 7)
-     - 6 markers after the detailed route, 622 after the functional ECO's, 1,705 after the shift-mode ECO's (1,572 beside ``dfi_rddata[128]`` to ``[191]``); LVS finds 34 shorts
+     - 6 markers after the detailed route, 622 after the functional ECO's, 1,705 after the shift-mode ECO's (1,572 beside ``dfi_rddata[128]`` to ``[191]``); LVS finds 34 shorts, sign-off's drc 35 markers in 6 rules there
      - 7,020.8 final
 
 Records:

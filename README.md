@@ -50,7 +50,8 @@ flow of commit 228f3f5 at 8 threads, from its whole `signoff run --record`
 figures come from the RTL of commit 04a431a, the flow and constraints of
 commit cf4c6ba and `port-r16`'s views, at 11 threads from the floorplan on,
 from its `signoff run` without drc (build/signoff/smc_top.r16), its
-`signoff run --only gatesim` (build/signoff/smc_top.r16gs), and `make
+`signoff run --only drc` (build/signoff/smc_top.r16drc2) and `--only
+gatesim` (build/signoff/smc_top.r16gs), and `make
 own-checks` and `make scan-sim-top`, all at commit 228f3f5 on the same
 database. `top-r14`'s figures come from the RTL of commit 04a431a, the flow
 and constraints of commit 37a92ff and `port-r13e`'s views, at 10 threads
@@ -80,7 +81,7 @@ commit 60a5d8e.
 | Skew | 80 ps per core clock; 100 ps over mc_clk of both levels | core_clk 53.9 ps at SS, 42.1 at TT, 35.8 at FF | `top-r16` (sign-off): DFI port registers within sign-off's 53.3 ps of the mean `mc_clk` arrival; clock slew at TT up to 74.5 ps on 7 register clock pins, against 60 ps. `top-r16` (own checks): mc_clk 144.6 ps at SS, 120.1 ps at TT, 109.7 ps at FF at the top alone; 144.6 ps at SS and 110.7 ps at FF over both levels (flat, final). `top-r14`: DFI port registers up to 80.9 ps late (186 of 537), clock slew up to 141.2 ps on 36 pins, mc_clk 147.0 / 130.8 / 122.4 ps at the top, 161.4 ps over both levels. `top-r10`: mc_clk 131.3 / 113.4 / 108.9 ps at the top, 166.0 ps at SS over both levels |
 | Hold buffers | under 8% of cell area | 2,062 buffers, 6.55% | `top-r16`: 5,890 buffers, 6.12% final. `top-r14`: 6,710, 7.00%. `top-r10`: 7,432, 7.50% |
 | Routing | no violation | sign-off's routing check passes; 2 router markers on a clock net's non-default spacing, which sign-off holds to the LEF's | `top-r16`: 1,705 router markers after the shift-mode ECO's route, 1,572 of them at x 240 to 260 um, y 0 to 10 um beside `dfi_rddata[128]` to `[191]` (the functional ECO's route left 622, all there; the first detailed route 6 elsewhere); 547 global-route overflow; 35 pins over the 320 ps slew limit at SS in sign-off (core inputs of the partitions, up to 418.7 ps at `u_port5/wr_tdata[31]`). `top-r14`: sign-off's routing check passes, 461 overflow, 22 pins over the slew limit (up to 423.1 ps). `top-r10`: routing check passes, 57 pins over the slew limit |
-| DRC, LVS | clean | pass, pass | `top-r16`: drc not finished in this run's time, LVS fails (34 shorts among the DFI read data nets at the south edge). `top-r14`: drc not run, LVS pass. `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
+| DRC, LVS | clean | pass, pass | `top-r16`: drc fails (35 markers in 6 rules, all at x 249 to 254 um, y 0 to 5 um, on the deck's 234 of 1,170 windows), LVS fails (34 shorts among the DFI read data nets at the south edge). `top-r14`: drc not run, LVS pass. `top-r10`: pass, pass (sign-off's deck on 234 of the die's 1,170 windows) |
 | Static IR drop | 1% / 2% | 0.87% (sign-off) | `top-r16`: 8.40% on VDD, 8.09% on VSS (own check standing in for sign-off's, which cannot run at the top), at the partitions' terminals, where the solver lumps each partition's current; 2.78% at the register files, 1.38% at the top's cells (`top-r14`: 8.40%, 2.77%, 1.32%) |
 | Scan shift simulation | every chain | 4 of 4 chains pass | 36 of 36 chains pass on `top-r16`'s final netlist (and on `top-r14`'s) |
 | Coverage (lines, branches) | 90% | 100%, 99.2% | 100%, 99.6% |
@@ -93,21 +94,22 @@ top die 383.076 x 295.110 um, core 380.916 x 292.950 um.
 
 - The top on the mended RTL has no whole sign-off run. `top-r16` (RTL of
   commit 04a431a, flow of commit cf4c6ba, `port-r16`'s views) reached GDS
-  and ran sign-off without drc, with the function checks, the own checks
-  and the scan shift simulation; its drc run did not finish in the
-  session's time. `top-r14` (flow and constraints of commit 37a92ff,
+  and ran sign-off in parts (all but drc, drc alone, gatesim alone), the
+  own checks and the scan shift simulation; routing, drc and LVS fail on
+  it. `top-r14` (flow and constraints of commit 37a92ff,
   `port-r13e`'s views) is the last top that routed clean. Their misses are
   listed below and in `signoff/pending`.
 - Routing at the top: `top-r16`'s functional ECO put 187 of its 1,051 hold
   buffers beside the pins `dfi_rddata[128]` to `[191]`, where 536 hold
   buffers then stood within 22 x 12 um, and its five-iteration route of
   every signal net left 622 markers there. The shift-mode ECO's routes
-  ended with 1,705 markers, 1,572 of them in that spot, and LVS finds 34
-  shorts among the DFI read data nets. Placing those hold buffers away
+  ended with 1,705 markers, 1,572 of them in that spot; LVS finds 34 shorts
+  among the DFI read data nets, and drc 35 markers in 6 rules at x 249
+  to 254 um, y 0 to 5 um. Placing those hold buffers away
   from the pins is the change this points to; it has not been tried.
 - `make signoff` has not run through both levels in one invocation. Its
   parts have run: the partition's flow and whole sign-off (`port-r16`), and
-  for the top the flow to GDS, the `signoff run` without drc, `make
+  for the top the flow to GDS, the `signoff run` in three parts, `make
   own-checks` and `make scan-sim-top` on `top-r16`.
 - Setup at the top: `top-r16` misses by 28.2 ps at SS on 13 core inputs
   into the partitions (`core5_wr_tdata[70]` into `u_port5/wr_tdata[70]`),
